@@ -242,7 +242,9 @@ is then handled as RspI.
 A memory write is issued when the new directory differs from the one
 read, or when dirty data must reach memory (RspFwdI, RspIWb, every
 writeback). The write carries the new directory and the line that goes
-to the requester, or the writeback's data. A write for a read is
+to the requester, or the writeback's data. An owner upgrade (CmpOwn)
+sends no data to the requester, and its write carries the line read
+from memory. A write for a read is
 therefore a rewrite of the buffered line from the same buffer read that
 sends it to the requester.
 
@@ -329,7 +331,8 @@ snp_rsp_ready     the response input register has room
 - A read-return slot is taken by beat 0 of a read return and freed when
   the line has left (to the requester and, for a rewrite, to memory), or
   after the directory is resolved when the data is not needed (WbOtoI,
-  errors, CmpOwn).
+  errors). For CmpOwn the line read from memory is the data of the
+  directory write, so its slot is freed once that write's data has gone.
 - A write-data slot is taken by beat 0 on ``fab_wdat_`` and freed when
   its line has gone to memory, or when the writeback ended in Err.
 - Each ready output can be 0 for any number of cycles. Each ready input

@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan of the home agent tracker was reviewed before design work, from
+the requirements and the plan alone, by working concrete cases through it
+and recomputing its budgets. Each finding below has its failing case. The
+plan was then fixed, and :doc:`plan` and :doc:`interface` give it as
+fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Three C1 hazards. The next free entry, picked from registered
+       state, is the entry just allocated, so two back-to-back requests
+       take one entry. A request that hits a head retiring in the same
+       cycle queues behind it and is never woken. Two back-to-back
+       requests to one line both see the same tail flag, which leaves two
+       tails.
+     - high
+     - The allocated entry is masked out of the next pick. C1 also
+       compares with the previous cycle's request and links behind it on
+       a hit. A hit on a retiring head counts as a miss.
+     - Pipeline Murphi model with these bypasses. Testbench directed
+       cases (back-to-back allocation, same-line bursts, a request
+       meeting a retiring head) in ``+test=chains``.
+   * - 2
+     - The O state did not name its owner. A sharer of an O line asking
+       RdOwn is taken for the owner and waits forever for a writeback. A
+       late WbOtoI erases M{A} while A holds the line dirty. The O owner
+       cannot upgrade. A merged RspIWb leaves the departed owner
+       recorded.
+     - high
+     - The 6-bit code records the O owner (52 of 64 codes). The final
+       directory is set after all responses. A socket sends no read while
+       its own writeback is unacknowledged. The O owner upgrades with a
+       completion without data.
+     - Message Murphi model covering the three sequences.
+       ``+test=ostate``.
+   * - 3
+     - Reset of one domain. With credits and no ready, the uclk reset
+       dropped transfers and credits, and a read return from before the
+       reset reached a reused tag and corrupted another line. Ring beats
+       around rrst_n were lost with no rule.
+     - high
+     - Valid/ready links, with ready registered and held at 0 through
+       reset and the synchronizer release. urst_n resets the uclk
+       domain's partners together. The first ring cycle after rrst_n is
+       specified, and the feed-through valids are reset.
+     - ``+test=ureset`` and ``+test=rreset``, each with a transfer in the
+       first cycle after release.
+   * - 4
+     - Above 64 entries, slots tied to requests deadlock. All 64 slots
+       are held by reads waiting on RspIWb, their writebacks cannot get a
+       slot, and the writeback data blocks the in-order write-data
+       channel. Extra entries add no read throughput.
+     - high
+     - Slots are bound to data, with a free list per buffer, so
+       N_ENTRIES is independent of the buffers.
+     - Message model with the slot lists at their smallest size.
+       ``+test=full`` (table full, writebacks crossing snoops).
+   * - 5
+     - Throughput. The 2:1 workload rewrites every read, which loads
+       ``mc_wdat`` at 100% and the read-return read port at 133%. That
+       needs 1.67 beats per cycle on a subchannel that carries one.
+     - high
+     - The figure counts memory lines per cycle against a memory model
+       that shares one beat per cycle. One buffer read feeds both the
+       requester and the rewrite. The plan budgets every macro port,
+       rewrites and snoop data included.
+     - ``+test=workload``, which prints ``FIGURE lines_per_cycle``,
+       signed off as ``bench_lines_per_cycle`` of at least 0.5.
+   * - 6
+     - A read holds its entry for about 137 cycles, so 64 entries cover
+       only about 119-cycle round trips for reads that change no
+       directory. WbOtoI reads first and holds an entry as long.
+     - medium
+     - The plan derives the covered round trip from N_ENTRIES (103
+       cycles for reads alone, with the writeback reserve). A shortfall
+       at 128 cycles is a listed miss with its figure and cause.
+     - ``+test=readsonly`` and ``+test=wbotoi``.
+   * - 7
+     - Eight macros and four channels in the 87.5 µm west half leave
+       5 µm channels, too small for the registers and for the hold
+       buffers that the macros' 50 ps hold needs. About 586 ``mc_`` pins
+       fall in 20 µm of edge.
+     - high
+     - A row of about 105 µm with 8 to 10 µm channels. The ``mc_rdat``
+       and ``mc_wdat`` pins lie under the whole row on M5 and M7, and the
+       ``mc_cmd`` pins east of it.
+     - Floorplan and placement run with the congestion map at global
+       route. ``scripts/check_floorplan.py`` holds pin sides and
+       keep-outs.
+   * - 8
+     - IR drop. With a 50 µm bump array the clustered macros alone drop
+       30 to 59 mV on one rail (hand calculation, M6 and M7 at about
+       0.4 Ω per square) against 21 mV allowed.
+     - high
+     - A 25 µm power bump array, each bump landing on every M7 strap of
+       its rail under its pad. Strap widths are set from the first IR run
+       within the track shares.
+     - Sign-off's IR check from the first full pass. The track-share
+       report ``scripts/grid_share.py``.
+   * - 9
+     - The path from read return to snoop or write command, 4 cycles,
+       loses the ``mc_cmd`` register to a read in C3 in the same cycle
+       and takes 5 cycles.
+     - medium
+     - R3 has fixed priority, from a registered R2 flag. The C3 read
+       waits in a holding register.
+     - Testbench assertion on the 4-cycle bound, with a directed case
+       that aligns R3 and C3.
+   * - 10
+     - Feed-through. A valid flop gated by its own valid keeps 1 after
+       the last transfer, so stage 2 repeats its data every cycle, and a
+       synchronous reset cannot clear it.
+     - medium
+     - The valid flops are ungated and reset. Only the data flops are
+       gated, by the incoming valid.
+     - ``+test=ring``, asserting that each input beat leaves exactly
+       once, two cycles later.
+
+The same review checked these points and found them sound:
+
+- RdShared and RdOwn on I and S.
+- WbMtoI in both orders against a same-line read, with the RspIWb merge.
+- Snoops to sockets that dropped a clean copy.
+- Snoop data landing after memory data.
+- The entry index as the tag.
+- Pin counts per edge against the layers' tracks.
+- The CAM cycle, about 0.72 ns of LVT logic and wire at SS against about
+  1.15 ns available after uncertainty and clock-to-q.
+- Every port registered against its budget.
+- The feed-through's 2-cycle latency across the block.

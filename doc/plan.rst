@@ -1,0 +1,592 @@
+Home agent tracker: plan
+========================
+
+The home agent tracker is the coherence point for the lines of one DDR5
+subchannel in a four-socket server processor. The processor has 12
+DDR5-6400 channels of two subchannels each, so it carries 24 copies of
+the block, each placed beside its memory controller. The block runs on
+uclk, the controller clock at 800 MHz (6400 MT/s over 8), and one
+256-bit beat per cycle carries the subchannel's 25.6 GB/s. A 320-bit ring
+bus on its own clock, rclk at 1.0 GHz, passes through the block from west
+to east.
+
+The block is built in ASAP7 with the metal stack cut at M7. M8 and M9
+are dropped to save masks, so signals and the power grid share M1 to M7.
+The reduced stack is derived by script from the installed kit when the
+layout is built, and it only removes layers. The block holds about
+50,000 instances and eight SRAM macros. The top module, the level and the
+sign-off configuration are all named ``home_agent``.
+
+Ports, encodings, transactions, flow control, latencies, registers and
+resets are defined in :doc:`interface`. This page describes how the block
+meets them and derives its main sizes and margins.
+
+Units and data flow
+-------------------
+
+==================  ===========================================================  =========
+unit                contents                                                     registers
+==================  ===========================================================  =========
+fab_ingress         request and write-data input registers, opcode decode,       400
+                    one ready per request class
+tracker             entries with the 40-bit line-address CAM, same-line          8,000
+                    chains, entry state, tag mapping
+dir_resolver        directory decode, next state, data source, snoop set         200
+snoop_unit          snoop requests, response input register, response merge      400
+mem_cmd             read and write commands, merge or rewrite, write-data        450
+                    sequencing, the C3 holding register
+data_buffers        read-return and write-data buffers, slot free lists,         1,150
+                    port arbitration, the ``mc_rdat`` input register
+completion          ``fab_rsp`` and ``fab_rdat`` output registers, requester     350
+                    fields restored from the entry
+cfg_regs            configuration registers and counters, in-band packets        250
+ring_feedthrough    two rclk stages for the ring bus                             642
+sram_1r1w_128x64    wrapper of one macro
+clock_gate          wrapper of the kit's integrated clock gate
+reset_sync          two-flop reset synchronizer
+==================  ===========================================================  =========
+
+The register counts are estimates for N_ENTRIES = 64. An entry holds
+about 120 bits: the line address (40), the requester's socket, agent and
+transaction ID (22), opcode, chain links and flags, the directory read
+and the one to write, the snoops outstanding and answered, and the two
+slot indexes.
+
+A read is registered in fab_ingress and takes an entry in the tracker. It
+leaves on ``mc_cmd`` with the entry index as its tag. The line and its
+directory return on ``mc_rdat`` into a read-return slot. The resolver
+decodes the directory and picks the next state, the data source and the
+snoop set. The snoop unit sends the snoops and merges the answers into one
+final directory and one data source. The line goes to the requester from
+the buffer, and when a memory write is needed the same buffer read also
+feeds ``mc_wdat``. Completion restores the requester's fields from the
+entry. A writeback's data lands in a write-data slot and goes to memory
+with a write command that carries the new directory.
+
+These mechanisms follow published designs.
+
+- The entry index replaces the requester's transaction ID toward memory
+  and the link, and is mapped back on completion. This is the
+  renumbering of the request controller described in *Problems of
+  integrating Elbrus architecture based CPU cores and DSP cluster into a
+  system-on-chip*, section "Core integration controller". There a request
+  takes any free renumbering register, that register's number travels
+  with the request, and the answer reads the copy back to restore the
+  original number. Our entry is that register, and the 7-bit tag covers
+  every N_ENTRIES up to 80.
+- In the same section, the coherent message controller sends a coherent
+  request only to the cores that need it and merges their answers into
+  one response. The snoop unit does the same over the link, with the
+  recorded holders as targets.
+- The directory is stored with the data it describes, in the line's ECC
+  spare bits, so every memory read brings it along. *Optimization of
+  shared-memory coherence support in the system exchange controller of
+  the Elbrus-2S processor* keeps its full directory in the same memory
+  page as the data for the same reason. That article has no section
+  headings, and this is its passage on the directory. We keep no
+  directory cache, because the entries already hold the state of every
+  line in flight.
+- The tracker has the role of the Elbrus-2S controller's waiting buffer
+  of requests in execution. Our same-line chains replace its deferred-request
+  buffer, in which a request held up by an earlier one to its address
+  waits aside without stopping requests behind it.
+- Memory data and snoop data for one read land in one read-return buffer,
+  as in the single receive buffer for memory and cache data in the
+  integration paper's section "AXI controller".
+
+Pipeline
+--------
+
+The request path has four stages.
+
+=====  =======================================================================
+stage  work
+=====  =======================================================================
+C0     ingress register, opcode decode, config packets passed to cfg_regs
+C1     CAM match against valid entries, allocate, link behind the tail on a hit
+C2     arbitration among chain heads with a memory command to send
+C3     ``mc_cmd`` output register
+=====  =======================================================================
+
+The read return has four stages, counted from the cycle that takes beat 0.
+
+=====  =======================================================================
+stage  work
+=====  =======================================================================
+R0     ``mc_rdat`` input register, slot allocation, buffer write
+R1     entry lookup by tag, directory decode
+R2     next state, data source and snoop set
+R3     snoop request register or ``mc_cmd`` write command register
+=====  =======================================================================
+
+Read data takes one cycle for the buffer read, then the output register,
+then two beats on the link. The feed-through has two rclk stages. The
+latencies that these give are stated in the interface specification.
+
+C1 is the critical cycle. It carries these measures:
+
+- The next free entry is picked a cycle ahead from registered state. The
+  entry allocated in the current cycle is masked out of that pick, so two
+  back-to-back requests never take one entry.
+- The request address register is replicated, one copy for each group of
+  16 entries, to cut the fanout of each address bit to 16 compare bits.
+- The C1 request is also compared with the previous cycle's allocation.
+  On a hit it links behind that entry, which is not yet visible as a tail
+  in the registered state.
+- A hit on a head that retires in the same cycle counts as a miss, and the
+  request becomes head itself.
+
+R3 has fixed priority at the ``mc_cmd`` output register. R2 sets a
+registered flag for the next cycle, and a C3 read that loses waits in a
+one-entry holding register. While it is full, C2 passes no new command
+to C3.
+
+Memories and port budgets
+-------------------------
+
+Both buffers use ``fakeregfile_128x64`` from the kit: 1R1W, 128 words of
+64 bits, 8.36 x 33.6 µm, pins on the west edge on M4, obstruction on M1
+to M4 only. Its Liberty model exists at the typical corner only, so
+sign-off applies a 10% derate to it. The model gives 218 ps read access,
+50 ps setup and 50 ps hold.
+
+Each buffer is four macros side by side. One row of the four holds one
+256-bit beat, the row address is {slot, beat}, and 128 rows hold 64 lines.
+Slots are bound to data, not to entries, and each buffer has its own free
+list. N_ENTRIES is therefore independent of the buffers.
+
+================  ==================================  ========================
+buffer            written by                          read for
+================  ==================================  ========================
+read-return       ``mc_rdat``, snoop data             ``fab_rdat`` and line
+                                                      rewrites, one read for both
+write-data        ``fab_wdat``                        ``mc_wdat`` and, after a
+                                                      merge, ``fab_rdat``
+================  ==================================  ========================
+
+Each buffer port, four macros wide, takes one beat per cycle. Over any
+long window every port's load is bounded by the memory bus, which carries
+one beat per cycle in total:
+
+- Read-return write port: ``mc_rdat`` beats plus snoop data beats. Snoop
+  data comes with a directory change or with dirty data that must reach
+  memory, so a snoop data line is matched by a memory write and the load
+  stays within the beats on ``mc_rdat`` and ``mc_wdat`` together. The one
+  exception is RdShared from a socket already recorded as a sharer of an O
+  line, where the directory stays the same. Such a read writes four beats
+  for two on the bus, and a stream made only of them runs at one read per
+  four cycles.
+- Read-return read port: each line leaves once, and one read serves the
+  requester and the rewrite. The load is at most the port's write load.
+- Write-data write port: ``fab_wdat`` beats.
+- Write-data read port: ``mc_wdat`` beats from writebacks, and a merge
+  reads the line once for both the requester and memory.
+
+For the throughput workload (see `Throughput and sizing`_) at the bus
+limit, the loads are as follows.
+
+==================  ==========================================  =========
+port                beats                                       per cycle
+==================  ==========================================  =========
+read-return write   ``mc_rdat`` 0.473 + snoop data 0            0.473
+read-return read    reads 0.189 x 2                             0.378
+write-data write    ``fab_wdat``, writebacks 0.095 x 2          0.189
+write-data read     ``mc_wdat`` from writebacks 0.189 + merges  0.189
+memory bus          ``mc_rdat`` 0.473 + ``mc_wdat`` 0.527       1.000
+==================  ==========================================  =========
+
+The ``mc_wdat`` figure is the rewrites (0.338, from the read-return
+buffer) plus the writebacks (0.189). A read-return write from ``mc_rdat``
+and one from snoop data can fall in the same cycle. The loser waits in
+its input register, and the arbitration alternates so neither waits
+twice in a row.
+
+Clocks, resets and test
+-----------------------
+
+=====  =========  ==========  ===========================================
+clock  function   scan shift  loads
+=====  =========  ==========  ===========================================
+uclk   800 MHz    100 MHz     about 11,000 registers, 16 macro clock pins
+rclk   1.0 GHz    100 MHz     the 642 feed-through registers
+=====  =========  ==========  ===========================================
+
+The clocks are asynchronous to each other and no signal crosses between
+them in functional mode. In shift mode both run at 100 MHz with
+``scan_en`` at 1.
+
+Each reset passes a two-stage synchronizer in its own domain and is used
+synchronously, because the kit's scan flops have no asynchronous reset.
+The synchronized reset is timed as an ordinary path and drives only the
+state that needs a reset: valids, free lists, counters and the
+configuration registers.
+
+Integrated clock gates sit on the entry address and request registers,
+the wide staging registers and the feed-through data registers.
+``scan_en`` is the gates' test enable. The feed-through's valid flops are
+never gated, and only its data flops take the incoming valid as enable.
+
+Full scan uses 16 uclk chains of about 690 flops and 2 rclk chains of
+321. Chains are stitched by location after global placement. Because
+neighbors are then close, the shift paths need hold buffers at the fast
+corner.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as long east-west as north-south,
+sized for 50% utilization at the start, and it is fixed at RTL freeze.
+
+==================================================  ==================
+item                                                value
+==================================================  ==================
+standard cells with scan                            about 7,500 µm²
+macros, 8 x 8.36 x 33.6 µm                          2,247 µm²
+core at 50% utilization, 9,747 / 0.5                19,494 µm²
+width, √(19,494 x 1.6)                              176.6 µm
+height, 176.6 / 1.6                                 110.4 µm
+outline, 3,240 sites by 408 rows                    175.0 x 110.2 µm
+==================================================  ==================
+
+The outline gives 50.6% utilization. The cell area is a check on 11,000
+scan flops at 0.36 µm² (4,000 µm²) and about 39,000 other cells at
+0.09 µm² on average (3,500 µm²). The first synthesis sets the figure, and
+the outline is derived again from it before freeze.
+
+Pins go on the layers whose direction leaves the edge: M4 and M6 on the
+west and east edges, M5 and M7 on the north and south edges. The kit's
+pitches are 0.048 µm on M4 and M5 and 0.064 µm on M6 and M7. The power
+grid takes 12% of M6, 21% of M7 and 5% of M5 (see `Power grid and IR
+drop`_). We count one pin on every second free track.
+
+======  =======  =====  ======  ===========  =========  =====
+edge    length   pins   layers  free tracks  pin sites  used
+======  =======  =====  ======  ===========  =========  =====
+west    110 µm   1,024  M4, M6  2295 + 1517  1,906      54%
+east    110 µm   321    M4, M6  2295 + 1517  1,906      17%
+south   175 µm   588    M5, M7  3451 + 2151  2,801      21%
+north   175 µm   361    M5, M7  3451 + 2151  2,801      13%
+======  =======  =====  ======  ===========  =========  =====
+
+The ring enters at the north end of the west edge and leaves at the same
+height on the east edge. Stage 1 sits at the west pins and stage 2 at the
+east pins, so the 320 nets cross the block between the stages on M4 and
+M6. Using half of the free tracks, the two layers give
+(20.8 + 13.8) / 2 = 17.3 nets per µm, so the band along the north side
+needs 320 / 17.3 = 19 µm. We reserve 24 µm, which also covers the 3 µm
+pin keep-out at the corner, and the same span holds the ring pins on both
+edges. The fabric's 703 pins fill the other 86 µm of the west edge (47%
+of its pin sites), with the data ports lowest. The ingress, completion
+and configuration units sit beside them.
+
+The macros stand in one row along the south edge, starting at the west
+end, the write-data buffer first and then the read-return buffer. They are
+placed in pairs, the first of each pair mirrored (MY) and the second
+unrotated (R0), so that each pair's pins face a shared channel. The
+channel holds the pair's address and write-data registers and the hold
+buffers on the macro inputs.
+
+=============================================  ===========
+item                                           length
+=============================================  ===========
+eight macros, 8 x 8.36 µm                      66.9 µm
+four pin channels, 4 x 9.08 µm (8 to 10 µm)    36.3 µm
+three gaps between back-to-back pairs          2.0 µm
+row                                            105.2 µm
+=============================================  ===========
+
+The row is 34.6 µm high with its halo. A channel of 9.08 x 33.6 µm
+(305 µm²) holds 128 write-data flops, about 20 address and enable flops
+and about 320 hold buffers, 73 µm² of cells or 24% of its area. The rest
+is needed for access to the 2 x 210 signal pins on M4, the write masks
+(tied high) included. A 5 µm channel would be at 44% before pin access.
+
+The ``mc_wdat`` pins lie under the write-data half of the row and the
+``mc_rdat`` pins under the read-return half, on M5 and M7 over the macros.
+Each half is 52.6 µm long and offers 52.6 x 16.0 = 842 pin sites for
+258 and 272 pins. The ``mc_cmd`` pins, uclk and urst_n go east of the row,
+where 70 µm of edge remains. The macros keep a 1 µm halo for the power
+straps.
+
+The tracker takes the middle of the block. The resolver and the memory
+command unit sit between the tracker and the macro row, with mem_cmd
+towards the ``mc_cmd`` pins in the south-east. The snoop unit sits between
+the tracker and the north edge, under the ring band, whose M4 and M6 nets
+leave M5 and M7 free for the ``snp_`` connections.
+
+::
+
+                 north: snp_ and scan_ pins on M5 and M7
+       +--------------------------------------------------------+
+  ring | stage 1 ======= ring band, M4 and M6 ========= stage 2 | ring
+  in   |                        snoop_unit                      | out
+       |                                                        |
+  fab  | fab_ingress            tracker                         |
+  pins | completion                                             |
+       | cfg_regs        dir_resolver          mem_cmd          |
+       | +--+--+--+ +--+--+--+ +--+--+--+ +--+--+--+            |
+       | |WD|ch|WD| |WD|ch|WD| |RR|ch|RR| |RR|ch|RR|            |
+       | +--+--+--+ +--+--+--+ +--+--+--+ +--+--+--+            |
+       +--------------------------------------------------------+
+          mc_wdat pins         mc_rdat pins         mc_cmd pins
+
+Timing budgets
+--------------
+
+Setup is signed off at SS, 0.63 V, 100 C, and hold at SS and FF. The
+budgets below use LVT cells at SS. This keeps the specification's limit
+of 25% SLVT instances free for repairs after placement.
+
+The CAM cycle must match the request against every entry and decide the
+allocation within one uclk period.
+
+=========================================================  ========
+available                                                  ps
+=========================================================  ========
+period                                                     1,250
+setup uncertainty                                          -38
+clock-to-q of the address copy                             -65
+setup of the entry registers                               -30
+on-chip variation, 5% of the path                          -39
+left for logic and wire                                    1,078
+=========================================================  ========
+
+==========================================================  ===
+logic and wire                                              ps
+==========================================================  ===
+address copy to its 16 entries, two buffers and 40 µm       110
+compare, one XNOR per bit                                   45
+40-bit AND with the entry valid, three levels               150
+qualify with the tail flag and the retiring head            40
+64-way hit OR and tail index encode, three levels, 70 µm    190
+previous-cycle bypass and the link or allocate choice       90
+to the allocated entry and the tail's link, 60 µm           95
+total                                                       720
+==========================================================  ===
+
+The margin is 358 ps, a third of the time available. The free-entry pick
+is off this path, and the compare with the previous cycle's allocation
+runs between two registers in parallel with the CAM. At N_ENTRIES = 80
+the hit reduction still fits in three levels of 5, 4 and 4 inputs, with a
+fifth address copy. If placed timing is still more than 5% short, the RTL
+changes again before the first full pass. The first changes would be one
+address copy for every 8 entries and SLVT cells on the compare and reduce
+trees.
+
+Every port is registered, so the time left inside the block is for wire
+and buffers between the pin and its register.
+
+=========  =====  ======  =======  ===========  ========  ========  ========
+interface  clock  period  outside  uncertainty  in block  inputs    outputs
+=========  =====  ======  =======  ===========  ========  ========  ========
+``fab_``   uclk   1,250   440      38           772       742       707
+``mc_``    uclk   1,250   500      38           712       682       647
+``snp_``   uclk   1,250   625      38           587       557       522
+``ring_``  rclk   1,000   400      30           570       540       505
+=========  =====  ======  =======  ===========  ========  ========  ========
+
+All figures are in ps. Inputs lose 30 ps of setup and outputs 65 ps of
+clock-to-q. In shift mode every port has 25% of the 10 ns period outside.
+With a propagated clock, the tree's insertion delay (about 250 ps at SS
+for uclk) is added to each output path. The tightest case, ``snp_``
+outputs, still keeps about 270 ps for a wire of under 20 µm. Input
+delays have a minimum of 0, so an input register whose clock arrives
+late needs hold buffering. The port registers are therefore placed on
+the first levels of the clock tree.
+
+The longer paths inside the block:
+
+=============================================  ======  =========================
+path                                           ps      uses
+=============================================  ======  =========================
+read-return buffer to the ``fab_rdat``         942     macro access 240 (derated),
+output register, up to 100 µm                          100 µm wire and source mux
+snoop data input register to a read-return     1,117   75 µm across the ring band
+channel
+ring stage 1 to stage 2, 175 µm                875     about 200 with one repeater
+=============================================  ======  =========================
+
+The macro inputs need 55 ps of hold with the derate, plus 8 ps of
+uncertainty. A channel register at FF gives about 30 ps, so each of the
+80 inputs of a macro takes one or two hold buffers, about 1,300 in all.
+
+Throughput and sizing
+---------------------
+
+One line per two cycles keeps the subchannel busy. The throughput figure
+counts memory lines (read returns and writes, rewrites included) as
+beats / (2 x cycles) over a steady window. The workload run's memory
+model shares one beat per cycle between ``mc_rdat`` and ``mc_wdat``, so
+the figure cannot exceed 0.5. The sign-off goal of at least 0.5
+therefore needs a bus that is busy in every cycle of the window. A single
+idle beat in a window of W cycles lowers the figure by 1 / (2W).
+
+Each request moves a fixed number of memory lines:
+
+=============================================  =====
+request                                        lines
+=============================================  =====
+read, directory unchanged                      1
+read with a rewrite                            2
+WbMtoI                                         1
+WbOtoI (read, then write)                      2
+=============================================  =====
+
+The workload offers reads and writebacks 2:1 to distinct lines, with
+directory states that need no snoop. Its reads are drawn evenly from
+RdShared on I and on S, and RdOwn on I, on S{R} and on O{R} with no
+other sharer. Only RdShared from a socket already in S leaves the
+directory unchanged, so 0.89 of the reads rewrite. Half of the
+writebacks are WbMtoI and half WbOtoI.
+
+A read holds its entry for 3 cycles before its command, the round trip
+RT to beat 0, and 6 more cycles until its beat 1 has left on
+``fab_rdat``. That is RT + 9, or 137 cycles at RT = 128. A read with a
+rewrite holds it about 2 cycles longer for the write data, WbOtoI about
+RT + 10, and WbMtoI about 10 cycles.
+
+By Little's law, the entries in use are the sum over request types of
+the request rate times the holding time. The rates follow from the bus
+limit of 0.5 lines per cycle. Reads can use only N_ENTRIES - WB_RESERVE
+= 56 entries, while writebacks can use all 64.
+
+================================  ====================  =========  ============
+case at 0.5 lines per cycle       requests per cycle    entries    RT covered
+                                                        at 128     by 64 entries
+================================  ====================  =========  ============
+reads alone, no directory change  0.5                   69         103
+reads as in the workload and      0.173 + 0.086         36         236
+WbOtoI, 2:1
+workload                          0.189 + 0.047 +       33         258
+                                  0.047
+================================  ====================  =========  ============
+
+For reads alone the covered round trip is 2 x 56 - 9 = 103 cycles. If
+reads could use all 64 entries it would be 2 x 64 - 9 = 119 cycles, which
+is still short of 128. The entry limit on reads is
+(N_ENTRIES - WB_RESERVE) / (RT + 9) per cycle, which is 56 / 137 = 0.41
+at RT = 128. The ports do not limit reads sooner, since the read-return
+buffer's ports and ``fab_rdat`` each carry one beat per cycle, the same
+0.5 lines as the bus. Every memory command moves one line, so ``mc_cmd``
+carries at most 0.5 commands per cycle.
+
+The two mixed cases reach the bus limit with entries to spare. For the
+workload this holds for any split of the writebacks, which need 30
+entries with all WbMtoI and 36 with all WbOtoI.
+
+The workload run and the WbOtoI run should both print 0.5 at RT = 128.
+The reads-only run is expected to print about 0.41, and this is a listed
+miss. Reads that change no directory move one line per entry holding,
+and 56 entries carry 56 / 137 = 0.41 lines per cycle at a 128-cycle round
+trip.
+
+Reads alone at RT = 128 need N_ENTRIES ≥ 8 + 0.5 x 137 = 77. An entry
+costs about 60 µm² of cells, so 80 entries would add about 1,000 µm² of
+cells and 2,000 µm² of core, for an outline of about 185 x 116 µm. The
+trial synthesis decides N_ENTRIES within 48 to 80 before the outline is
+fixed.
+
+Power grid and IR drop
+----------------------
+
+The specification's limit is a static drop of 3% per rail. Sign-off runs
+the IR check at the typical corner, so we budget against the TT rail of
+0.7 V, which allows 21 mV. The SS timing corner at 0.63 V lies 70 mV below
+nominal and covers that drop.
+
+=======================================================  ======
+load                                                     mW
+=======================================================  ======
+eight macros, 8 x 2 mW                                   16
+register clock pins, 11,000 x 1.15 fJ at 800 MHz,        4
+about 40% left ungated
+clock tree                                               3
+logic at 10% activity                                    4
+256-bit data paths across the block                      3
+feed-through at 1 GHz                                    2
+leakage                                                  1
+total                                                    33
+=======================================================  ======
+
+This is 47 mA per rail, 2.4 µA/µm² over the block on average. The macro
+row draws about 24 mA in 105 x 34.6 µm, 6.5 µA/µm², so the row is the
+worst area.
+
+The grid has M1 and M2 rails along the rows, M5 straps north-south (also
+over the macros, down to their M4 power pins), and M6 and M7 straps that
+bring current from the bumps. Without M8 and M9, the top of the grid is
+thin. M6 and M7 both have about 0.4 Ω per square, so the bump pitch sets
+the drop. The power bumps form a 25 µm micro-bump array over the block,
+VDD and VSS alternating in both directions. Each bump lands on every M7
+strap of its rail under its pad, and sign-off feeds the grid at those
+points.
+
+======  =====================================  ==========  ============
+layer   straps                                 share       per rail
+======  =====================================  ==========  ============
+M7      0.544 µm, one pair every 5.4 µm        21% (≤30%)  3.8 Ω/sq
+M6      0.288 µm, one pair every 5.4 µm        12% (≤20%)  6.4 Ω/sq
+M5      0.12 µm, one pair every 5.4 µm         5%
+======  =====================================  ==========  ============
+
+The per-rail sheet resistance is the layer's 0.4 Ω per square (0.38 on
+M6) divided by the rail's share of the width. A strap of 0.544 µm blocks
+9 tracks of 0.064 µm, so a pair takes 18 of the 84 tracks in 5.4 µm. With
+the 25 µm array, each rail has one bump per 1,250 µm², and a bump in the
+macro row feeds 6.5 x 1,250 = 8.2 mA. The drop from a bump out to the
+edge of its area is about I x R / (2π) x (ln(b / a) - 1/2). Here
+R = 4.9 Ω/sq is the geometric mean of the two layers, b = 19.9 µm is the
+radius of the bump's area, and a = 6 µm is half the 12 µm pad. That gives
+4.5 mV. As a bound, a single M7 strap fed by bumps 50 µm apart with no
+help from M6 drops J x L² x R / (8 x share) = 7.7 mV.
+
+=======================================================  =========
+part of the path, worst point in the macro row           mV
+=======================================================  =========
+M7 and M6 from the bumps (strap bound)                   7.7
+V6 arrays under the pads                                 0.5
+M5 straps over the macros, 5.4 µm between M6 straps      0.8
+V5 and V4 down to the macro pins                         2
+total                                                    about 11
+budget                                                   21
+=======================================================  =========
+
+In logic areas the M1 and M2 rails add under 0.3 mV between M5 straps.
+With a 50 µm array the same estimate gives about 22 mV in M6 and M7
+alone, more than the whole budget. The top-grid drop scales with
+1/share. To stay within 15 mV there, M7 needs about 11% of
+its tracks even without help from M6. We start at 21% on M7 and 12% on
+M6, measure the drop with sign-off's IR check on the first floorplan run,
+and then set the strap widths within the track shares. We will narrow
+the straps if the margin allows, to free tracks for the ring band and the
+CAM wiring. The grid's track share per layer is reported by
+``scripts/grid_share.py``.
+
+Measured figures
+----------------
+
+The first synthesis and placement runs give these figures.
+
+======================================  ================  ============
+figure                                  planned           measured
+======================================  ================  ============
+cells at N_ENTRIES = 64                 about 50,000      see runs/
+cell area with scan                     about 7,500 µm²   see runs/
+outline                                 175 x 110 µm      see runs/
+placed WNS, uclk                        ≥ 0               see runs/
+placed WNS, rclk                        ≥ 0               see runs/
+bench_lines_per_cycle, workload         0.5               see runs/
+reads_only_lines_per_cycle              0.41 (miss)       see runs/
+reads_wbotoi_lines_per_cycle            0.5               see runs/
+======================================  ================  ============
+
+References
+----------
+
+- *Optimization of shared-memory coherence support in the system exchange
+  controller of the Elbrus-2S processor* (original title «Оптимизация
+  поддержки когерентности общей памяти в контроллере системных обменов
+  процессора "Эльбрус-2S"»).
+- *Problems of integrating Elbrus architecture based CPU cores and DSP
+  cluster into a system-on-chip*, sections "Core integration controller"
+  and "AXI controller".
