@@ -1,0 +1,107 @@
+# PATHS
+set design        home_agent
+set platform_dir  [file join $::env(FLOW_HOME) platforms asap7]
+set stack_dir     [file normalize $::env(STACK_DIR)]
+set results_dir   [file normalize $::env(RESULTS_DIR)]
+set netlist_file  [file normalize $::env(NETLIST)]
+set sdc_files     [lmap path $::env(SDC_FILES) {file normalize $path}]
+set thread_count  8
+
+# LIBRARIES
+set vt_flavours   {L R SL}                  ;# LEF tags; Liberty names them LVT, RVT, SLVT
+set macro_master  fakeregfile_128x64
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+# CORNERS AND DERATES
+set corners       {SS FF}
+set setup_corner  SS
+set hold_corner   FF
+set ocv_derate    0.05
+set macro_derate  0.10
+
+# FLOORPLAN
+set site_name     asap7sc7p5t
+set core_margin   2.16                      ;# common multiple of the 0.27 rows and the 0.048 M4 tracks
+set core_width    208.44                    ;# 3,860 sites
+set core_height   130.68                    ;# 484 rows
+set macro_channel 9.082                     ;# pins of a pair face each other across it
+set pair_pitch    26.46                     ;# pairs stand back to back, 0.658 um apart
+set macro_halo    1.0
+set tap_master    TAPCELL_ASAP7_75t_L
+set tap_distance  25
+
+# PINS
+set pin_spacing_tracks 2
+set ring_band_height   24.0                 ;# west and east pins of the ring, from the north corner
+set pin_corner_keepout 3.0
+
+# POWER GRID
+set power_pins    {^VDD$}
+set ground_pins   {^VSS$}
+set rail_width    0.018
+set m5_width      0.12
+set m5_pitch      2.7
+set m5_offset     0.3
+set m6_width      0.416
+set m6_pitch      5.4
+set m6_offset     0.513
+set m7_width      0.544
+set m7_pitch      4.86
+set m7_offset     1.35
+set m67_cut_pitch 0.078                     ;# V6 cuts 46 nm apart; the default array breaks V6 spacing
+set bump_pitch    25.0
+set bump_offset   {12.5 12.5}
+set bump_pad      12.0
+set supply_volts  0.63                      ;# SS corner
+set macro_power   0.002                     ;# watts per macro in the drop estimate
+
+# PLACEMENT
+set place_density 0.60
+set ring_band_density 50                    ;# percent, cells under the ring's crossing
+set ring_band_ends    20.0                  ;# um at each end left free for the two stages
+set scan_chains_uclk 16
+set scan_chains_rclk 2
+set scan_band_height 10.0
+
+# REPAIR
+set max_fanout    24
+set setup_margin  0
+set slew_margin   10
+set cap_margin    10
+
+# CLOCK TREE
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew     35                   ;# ps, leaves room under the 30 ps port-skew bar around the mean
+set clock_sink_slew    60                   ;# ps at SS, so that TT stays under the 60 ps bar
+set trunk_rule         clock_trunk
+set hold_margin        15                   ;# ps at FF, for the estimate against extraction
+
+# GLOBAL ROUTE
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set layer_adjustment  0.25
+set congestion_report [file join $results_dir 5_groute_congestion.rpt]
+set route_congestion_report [file join $results_dir 7_route_congestion.rpt]
+# Routing keeps a quarter back on M2 and M3, where pin access crowds, and
+# less above, where the ring band's straight runs fill the tracks well.
+set route_adjustments {M2-M3 0.25 M4-M7 0.15}
+set route_setup_floor  -25                  ;# ps; a worse global route is not detail routed
+
+# DETAILED ROUTE
+set route_threads     8
+set route_end_iter    64
+set fill_masters      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set extraction_rules  [file join $platform_dir rcx_patterns.rules]
+
+# ECO
+set eco_setup_margin  0
+set eco_hold_margin   5
+
+# LOCAL OVERRIDES
+# A run can take a file of further set commands, for trials and for the
+# flow's own failure tests, without editing this one.
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+  source $::env(PNR_SETTINGS)
+}

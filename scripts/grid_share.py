@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+LIMITS = {"M6": 0.20, "M7": 0.30}
+# Least wire width and spacing of each layer, from the technology LEF
+WIRE_RULES = {"M4": (0.024, 0.024), "M5": (0.024, 0.024), "M6": (0.032, 0.032), "M7": (0.032, 0.032)}
+DIRECTIONS = {"M4": "Y", "M5": "X", "M6": "Y", "M7": "X"}
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_def(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error}")
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.MULTILINE | re.DOTALL)
+    if not units or not special:
+        raise Unreadable(f"{path} has no UNITS or SPECIALNETS")
+    dbu = float(units.group(1))
+
+    tracks = {}
+    for axis, start, count, step, layer in re.findall(r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)",
+                                                      text, re.MULTILINE):
+        if DIRECTIONS.get(layer) == axis:
+            tracks.setdefault(layer, []).extend((int(start) + i * int(step)) / dbu for i in range(int(count)))
+
+    rows = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)", text, re.MULTILINE)
+    if not rows:
+        raise Unreadable(f"{path} has no rows")
+    core = (min(int(r[0]) for r in rows) / dbu, min(int(r[1]) for r in rows) / dbu,
+            max(int(r[0]) + int(r[2]) * int(r[3]) for r in rows) / dbu, max(int(r[1]) for r in rows) / dbu + 0.27)
+
+    # Straight supply wires: layer, width and both ends
+    wires = []
+    pattern = re.compile(r"(?:ROUTED|NEW)\s+(M\d)\s+(\d+)\s+\+\s+SHAPE\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)")
+    for layer, width, x1, y1, x2, y2 in pattern.findall(special.group(1)):
+        x1, y1 = int(x1), int(y1)
+        x2 = x1 if x2 == "*" else int(x2)
+        y2 = y1 if y2 == "*" else int(y2)
+        wires.append((layer, int(width) / dbu, x1 / dbu, y1 / dbu, x2 / dbu, y2 / dbu))
+    return tracks, core, wires
+
+
+def shares(tracks, core, wires):
+    result = {}
+    for layer, coords in sorted(tracks.items()):
+        if layer not in WIRE_RULES:
+            continue
+        width_min, spacing = WIRE_RULES[layer]
+        horizontal = DIRECTIONS[layer] == "Y"
+        low, high = (core[1], core[3]) if horizontal else (core[0], core[2])
+        span = (core[2] - core[0]) if horizontal else (core[3] - core[1])
+        inside = [c for c in coords if low <= c <= high]
+        blocked = 0.0
+        for wire_layer, width, x1, y1, x2, y2 in wires:
+            if wire_layer != layer:
+                continue
+            if horizontal and y1 == y2:
+                centre, length = y1, abs(x2 - x1)
+            elif not horizontal and x1 == x2:
+                centre, length = x1, abs(y2 - y1)
+            else:
+                continue
+            reach = width / 2 + spacing + width_min / 2
+            blocked += length * sum(1 for c in inside if abs(c - centre) < reach)
+        result[layer] = blocked / (len(inside) * span) if inside else 0.0
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    args = parser.parse_args()
+    try:
+        tracks, core, wires = read_def(args.def_file)
+    except Unreadable as error:
+        print(f"grid_share: FAIL, {error}", file=sys.stderr)
+        return 2
+    missing = [layer for layer in LIMITS if layer not in tracks]
+    if missing or not wires:
+        print(f"grid_share: FAIL, no tracks on {missing} or no supply wires", file=sys.stderr)
+        return 2
+
+    failed = []
+    for layer, share in shares(tracks, core, wires).items():
+        limit = LIMITS.get(layer)
+        verdict = "" if limit is None else (" (limit %.0f%%)" % (100 * limit))
+        if limit is not None and share > limit:
+            failed.append(layer)
+            verdict += " FAIL"
+        print(f"{layer}: {100 * share:5.1f}% of the tracks under supply wires{verdict}")
+    if failed:
+        print(f"grid_share: FAIL on {', '.join(failed)}")
+        return 1
+    print("grid_share: pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
