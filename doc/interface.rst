@@ -87,7 +87,8 @@ mc_cmd_tag             out  7      south   entry index
 mc_cmd_dir             out  6      south   directory to store (writes), 0 on reads
 mc_cmd_ready           in   1      south   controller takes the command
 mc_wdat_valid          out  1      south   write data beat valid
-mc_wdat_data           out  256    south   write data beat, in write-command order
+mc_wdat_data           out  256    south   write data beat, in write-command order,
+                                           never before its command
 mc_wdat_ready          in   1      south   controller takes the beat
 mc_rdat_valid          in   1      south   read return beat valid
 mc_rdat_tag            in   7      south   entry index of the read
@@ -133,7 +134,8 @@ code    request    class   meaning
 0x3     WbOtoI     wb      dirty writeback from O, two data beats
 0x8     CfgRd      rd      register read
 0x9     CfgWr      rd      register write
-others  unknown    rd      answered with Err, counted as a protocol error
+others  unknown    rd      no entry, answered with Err in order with the
+                           config packets, counted in ERRORS, not in READS
 ======  =========  ======  ==================================================
 
 A request transfers when ``fab_req_valid`` is 1 and the ready of its
@@ -141,15 +143,15 @@ class is 1. A sender presents a request only of a class whose ready is 1.
 
 Responses on ``fab_rsp_op``:
 
-====  =======  ==============================================================
-code  name     meaning
-====  =======  ==============================================================
-0     CmpWb    writeback done; its data is in memory or was merged
-1     CmpOwn   owner upgrade granted (O to M), no data
-2     CfgRdAck register read, data in ``fab_rsp_cfg_data``
-3     CfgWrAck register write done
-4     Err      protocol error; the request had no effect on the directory
-====  =======  ==============================================================
+====  ========  =============================================================
+code  name      meaning
+====  ========  =============================================================
+0     CmpWb     writeback done; its data is in memory or was merged
+1     CmpOwn    owner upgrade granted (O to M), no data
+2     CfgRdAck  register read, data in ``fab_rsp_cfg_data``
+3     CfgWrAck  register write done
+4     Err       protocol error; the request had no effect on the directory
+====  ========  =============================================================
 
 Snoop responses on ``snp_rsp_op``:
 
@@ -184,7 +186,8 @@ bits 5:0          state                    codes  meaning
 
 The other 12 codes (``000001`` to ``000111``, ``0011xx``, ``010000``) are
 invalid. An invalid code read from memory counts as a protocol error and
-is handled as I.
+is handled as I. An invalid code that also leads to an Err row counts as
+two protocol errors.
 
 A snoop goes only to recorded holders other than the requester whose bit
 in SNOOP_EN is 1. A holder that is not snooped is handled as if it had
@@ -237,7 +240,10 @@ snooped owner after RspIWb; the snoop data of the owner after RspFwdO or
 RspFwdI; the line read from memory. Snoop data from a socket other than
 the recorded owner is dropped and counted as a protocol error. So is a
 response that its snoop does not allow (RspS or RspFwdO to SnpInv), which
-is then handled as RspI.
+is then handled as RspI. RspIWb from a socket other than the recorded
+owner is handled as RspI. A response with an unknown opcode, one that
+answers no open snoop, and a stray beat 1 are dropped and counted as
+protocol errors.
 
 A memory write is issued when the new directory differs from the one
 read, or when dirty data must reach memory (RspFwdI, RspIWb, every
@@ -312,9 +318,9 @@ Flow control and resources
 ================  ==============================================================
 ready             is 1 when
 ================  ==============================================================
-fab_req_ready_rd  at least one entry outside the writeback reserve is free,
-                  counting requests already in the pipeline, and the config
-                  response queue has room
+fab_req_ready_rd  fewer than N_ENTRIES - WB_RESERVE entries hold reads, at
+                  least one entry is free (both counting requests already
+                  in the pipeline), and the config response queue has room
 fab_req_ready_wb  at least one entry is free, counting the pipeline
 fab_wdat_ready    a write-data slot is free, or beat 1 of the current line
                   is due
@@ -384,10 +390,13 @@ index  name        type  reset        contents
 
 - RC counters count up by one per event, wrap at 2^32, and are cleared
   by any CfgWr to them.
+- SNOOP_EN and SOCKET_MAP read back all 32 bits written. Only bits 3:0
+  and 7:0 act.
 - A CfgWr to a read-only or unused index is answered and changes
   nothing. A CfgRd of an unused index returns 0.
-- A snoop response whose link socket ID appears in SOCKET_MAP is taken
-  as from the lowest socket k that maps to it.
+- A snoop response is taken as from the lowest socket k that maps to
+  its link socket ID, in the map in force when its entry was resolved,
+  among the sockets whose snoop is still unanswered.
 - A SNOOP_EN or SOCKET_MAP write applies to resolutions made after the
   write is answered. Snoops already issued are counted and answered as
   issued.
