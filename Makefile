@@ -1,0 +1,59 @@
+# SOURCES
+TOP       := home_agent
+N_ENTRIES := $(shell sed -n 's/.*parameter int N_ENTRIES = \([0-9]*\).*/\1/p' rtl/home_agent.sv)
+PYTHON    ?= python3
+design     = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open("design.json")); print(" ".join(eval(sys.argv[1])))' '$(1)')
+RTL_FILES := $(call design,d["files"])
+SDC_FILE  := constraints/home_agent.sdc
+
+# THREADS
+SYNTH_THREADS ?= 4
+PNR_THREADS   ?= 8
+EQUIV_THREADS ?= 4
+SIGNOFF_CORES ?= 8
+
+include tools/tools.mk
+include flow/flow.mk
+include model/murphi/model.mk
+
+SIGNOFF        = signoff
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_OUT   ?= build/signoff
+
+.PHONY: all lock bench function early signoff ci clean-ci
+
+all: place
+
+# SIGN-OFF COMMAND
+lock:
+	$(SIGNOFF) lock
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)-bench
+
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)-function
+
+early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/4_place.def --out $(SIGNOFF_OUT)-early
+
+signoff: final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)-full
+
+# CONTINUOUS INTEGRATION
+# Every step runs, and the summary counts them, so one failure does not hide the next.
+CI_STEPS = function place equiv early
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "failed steps:$${failures:- none}"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# STAGE ORDER
+floorplan: synth
