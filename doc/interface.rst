@@ -37,7 +37,7 @@ Parameters
 =============  =======  ===================================================
 name           value    meaning
 =============  =======  ===================================================
-N_ENTRIES      64       tracker entries, 48 to 80
+N_ENTRIES      48       tracker entries, 48 to 80
 WB_RESERVE     8        entries that only writebacks may take
 RR_SLOTS       64       read-return buffer slots, one line each
 WD_SLOTS       64       write-data buffer slots, one line each
@@ -311,6 +311,15 @@ The block relies on these rules, and the testbench's agents keep them.
   after its request.
 - A socket answers a snoop for a line whose writeback it has sent with
   RspIWb, and sends no further writeback of that line until CmpWb.
+- A caching agent sends no writeback of a line while its own read of
+  that line is outstanding.
+- The fabric and the link deliver a snoop to a socket only after every
+  ``fab_rdat_`` and ``fab_rsp_`` message that the block transferred to
+  that socket for the same line before the snoop. The block retires an
+  entry only after its completion has transferred, so the next snoop of
+  the line cannot overtake it inside the block.
+- The memory controller takes commands while its read returns wait for
+  ``mc_rdat_ready``.
 
 Flow control and resources
 --------------------------
@@ -334,6 +343,8 @@ snp_rsp_ready     the response input register has room
 - Config packets take no entry. They are executed in arrival order and
   answered on ``fab_rsp_``. While reads fill their share of the table,
   ``fab_req_ready_rd`` is 0 for config packets too.
+- A read is sent to memory only while a read-return slot is reserved
+  for it, so a read return always finds a slot.
 - A read-return slot is taken by beat 0 of a read return and freed when
   the line has left (to the requester and, for a rewrite, to memory), or
   after the directory is resolved when the data is not needed (WbOtoI,
@@ -378,7 +389,7 @@ address bits are ignored. Every register is 32 bits.
 =====  ==========  ====  ===========  =========================================
 index  name        type  reset        contents
 =====  ==========  ====  ===========  =========================================
-0x00   ID          RO    0x48410140   bits 7:0 N_ENTRIES, 15:8 version 1
+0x00   ID          RO    0x48410130   bits 7:0 N_ENTRIES, 15:8 version 1
 0x01   SNOOP_EN    RW    0x0000000f   bit k: socket k may be snooped
 0x02   SOCKET_MAP  RW    0x000000e4   bits 2k+1:2k: link socket ID of socket k
 0x10   READS       RC    0            reads completed (rdat, CmpOwn or Err)

@@ -1,6 +1,6 @@
 // Directory home agent tracker for one DDR5 subchannel.
 module home_agent #(
-  parameter int N_ENTRIES = 64
+  parameter int N_ENTRIES = 48
 ) (
   input  logic         uclk,
   input  logic         urst_n,
