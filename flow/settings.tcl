@@ -22,10 +22,10 @@ set macro_derate  0.10
 # FLOORPLAN
 set site_name     asap7sc7p5t
 set core_margin   2.16                      ;# common multiple of the 0.27 rows and the 0.048 M4 tracks
-set core_width    208.44                    ;# 3,860 sites
-set core_height   130.68                    ;# 484 rows
+set core_width    191.376                   ;# 3,544 sites
+set core_height   119.61                    ;# 443 rows
 set macro_channel 9.082                     ;# pins of a pair face each other across it
-set pair_pitch    26.46                     ;# pairs stand back to back, 0.658 um apart
+set pair_pitch    27.0                      ;# ten M5 strap pitches, so every pin edge meets the straps alike
 set macro_halo    1.0
 set tap_master    TAPCELL_ASAP7_75t_L
 set tap_distance  25
@@ -57,8 +57,6 @@ set macro_power   0.002                     ;# watts per macro in the drop estim
 
 # PLACEMENT
 set place_density 0.60
-set ring_band_density 50                    ;# percent, cells under the ring's crossing
-set ring_band_ends    20.0                  ;# um at each end left free for the two stages
 set scan_chains_uclk 16
 set scan_chains_rclk 2
 set scan_band_height 10.0
@@ -84,15 +82,17 @@ set clock_layers      M4-M7
 set layer_adjustment  0.25
 set congestion_report [file join $results_dir 5_groute_congestion.rpt]
 set route_congestion_report [file join $results_dir 7_route_congestion.rpt]
-# Routing keeps a quarter back on M2 and M3, where pin access crowds, and
-# less above, where the ring band's straight runs fill the tracks well.
-set route_adjustments {M2-M3 0.25 M4-M7 0.15}
+# Routing keeps 15% back on M2 and M3, where pin access crowds, and a tenth
+# above, where the ring band's straight runs fill the tracks well. Higher
+# reserves left the tracker's corner under the ring overflowed by 1 to 56
+# tracks, all of them free in the rows (GRT-9010).
+set route_adjustments {M2-M3 0.15 M4-M7 0.1}
 set route_setup_floor  -25                  ;# ps; a worse global route is not detail routed
 
 # DETAILED ROUTE
 set route_threads     8
 set route_end_iter    64
-set fill_masters      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_masters      {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each flavour, since a row keeps its implant
 set extraction_rules  [file join $platform_dir rcx_patterns.rules]
 
 # ECO

@@ -1,0 +1,168 @@
+# LAYOUT SETTINGS
+FLOW_HOME    ?= /opt/orfs/flow
+TOP          ?= home_agent
+PYTHON       ?= python3
+OPENROAD     ?= openroad
+STACK_DIR    ?= build/stack
+PNR_DIR      ?= build/pnr
+PNR_NETLIST  ?= build/synth/$(TOP).v
+PNR_SDC      ?= constraints/$(TOP).sdc
+PNR_SETTINGS ?=
+PNR_HOOKS    ?= tools/hooks
+PNR_LOGS      = $(PNR_DIR)/logs
+
+PNR_ENV = FLOW_HOME=$(FLOW_HOME) STACK_DIR=$(STACK_DIR) RESULTS_DIR=$(PNR_DIR) \
+  NETLIST=$(PNR_NETLIST) SDC_FILES="$(PNR_SDC)" PNR_SETTINGS=$(PNR_SETTINGS) PNR_HOOKS=$(PNR_HOOKS)
+
+STACK_INPUTS = scripts/derive_stack.py \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+  $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl \
+  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+STACK_FILES = $(addprefix $(STACK_DIR)/,asap7_tech_m7.lef setRC.tcl make_tracks.tcl asap7_m7.lyt asap7_m7.lyp)
+# The layout stages read the stack's LEF, RC and tracks, not its KLayout files.
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl $(filter-out %.lyt %.lyp,$(STACK_FILES)) /opt/signoff/sdc.tcl $(PNR_SETTINGS)
+
+# CONTENT STAMPS
+# A stage runs again only when the digest of its input files, including the
+# database of the stage before, differs from the one its last good run left.
+# $(1) stage, $(2) input files, $(3) script, $(4) output that must exist
+define pnr_stage
+	@mkdir -p $(PNR_LOGS)
+	@for file in $(2); do test -f $$file || { echo "$(1): missing input $$file"; exit 1; }; done
+	@digest=$$(sha256sum $(2) | cut -c1-64 | sha256sum | cut -c1-64); \
+	stamp=$(PNR_DIR)/$(1).sha256; \
+	if [ -f $$stamp ] && [ -f $(4) ] && [ "$$(cat $$stamp)" = "$$digest" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $$stamp; start=$$(date +%s); \
+	  $(PNR_ENV) $(PNR) $(3) > $(PNR_LOGS)/$(1).log 2>&1; status=$$?; \
+	  grep -h 'FLOW-ERROR' $(PNR_LOGS)/$(1).log; \
+	  if [ $$status -ne 0 ] || [ ! -f $(4) ]; then \
+	    tail -20 $(PNR_LOGS)/$(1).log; echo "$(1): failed, see $(PNR_LOGS)/$(1).log"; exit 1; \
+	  fi; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$digest > $$stamp; \
+	fi
+endef
+
+# STACK
+.PHONY: stack
+stack:
+	@mkdir -p $(STACK_DIR)
+	@digest=$$(sha256sum $(STACK_INPUTS) | cut -c1-64 | sha256sum | cut -c1-64); \
+	if [ -f $(STACK_DIR)/inputs.sha256 ] && [ "$$(cat $(STACK_DIR)/inputs.sha256)" = "$$digest" ] \
+	   && ls $(STACK_FILES) > /dev/null 2>&1; then \
+	  echo "stack: inputs unchanged"; \
+	else \
+	  rm -f $(STACK_DIR)/inputs.sha256; \
+	  FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/derive_stack.py --out $(STACK_DIR) && \
+	  echo $$digest > $(STACK_DIR)/inputs.sha256; \
+	fi
+
+# FLOORPLAN
+.PHONY: floorplan
+floorplan: stack
+	$(call pnr_stage,2_floorplan, \
+	  $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(PNR_NETLIST) $(PNR_SDC), \
+	  flow/floorplan.tcl, $(PNR_DIR)/2_floorplan.odb)
+
+# PLACEMENT
+.PHONY: place place-global
+place-global: floorplan
+	$(call pnr_stage,3_place_gp, \
+	  $(FLOW_COMMON) flow/place.tcl $(PNR_DIR)/2_floorplan.odb $(PNR_SDC), \
+	  flow/place.tcl, $(PNR_DIR)/3_place_gp.odb)
+
+place: place-global
+	$(call pnr_stage,4_place, \
+	  $(FLOW_COMMON) flow/detail_place.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_place_gp.odb $(PNR_SDC), \
+	  flow/detail_place.tcl, $(PNR_DIR)/4_place.def)
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/4_place.def --settings flow/settings.tcl \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --stack $(STACK_DIR)
+	$(PYTHON) scripts/grid_share.py --def $(PNR_DIR)/4_place.def
+
+# GLOBAL ROUTE
+.PHONY: groute
+groute: place
+	$(call pnr_stage,5_groute, \
+	  $(FLOW_COMMON) flow/groute.tcl $(PNR_DIR)/4_place.odb $(PNR_SDC), \
+	  flow/groute.tcl, $(PNR_DIR)/5_groute.odb)
+	@cat $(PNR_DIR)/5_groute_hotspots.rpt | head -12
+
+# CLOCK TREE
+.PHONY: cts
+cts: place
+	$(call pnr_stage,6_cts, \
+	  $(FLOW_COMMON) flow/cts.tcl $(wildcard $(PNR_HOOKS)/clock_tree.tcl) $(PNR_DIR)/4_place.odb $(PNR_SDC), \
+	  flow/cts.tcl, $(PNR_DIR)/6_cts.odb)
+	@head -4 $(PNR_DIR)/6_cts_timing.rpt
+
+# ROUTE
+.PHONY: route
+route: cts
+	$(call pnr_stage,7_route, \
+	  $(FLOW_COMMON) flow/route.tcl $(PNR_DIR)/6_cts.odb $(PNR_SDC), \
+	  flow/route.tcl, $(PNR_DIR)/7_route.odb)
+	@cat $(PNR_DIR)/7_route_summary.rpt
+	@head -4 $(PNR_DIR)/7_route_timing.rpt
+
+# ECO
+.PHONY: eco
+eco: route
+	$(call pnr_stage,8_eco, \
+	  $(FLOW_COMMON) flow/eco.tcl $(PNR_DIR)/7_route.odb $(PNR_DIR)/7_route.spef $(PNR_SDC), \
+	  flow/eco.tcl, $(PNR_DIR)/8_eco.odb)
+	@cat $(PNR_DIR)/8_eco_summary.rpt
+
+# GDS
+# The stream follows whichever stage wrote final.def last: gds streams the
+# routed layout, final the ECO's.
+PYTHON_EXE ?= /opt/eda/bin/python3
+GDS_INPUTS = scripts/stream_gds.py scripts/check_gds_layers.py $(STACK_FILES) $(PNR_DIR)/final.def
+
+define gds_stream
+	@digest=$$(sha256sum $(GDS_INPUTS) | cut -c1-64 | sha256sum | cut -c1-64); \
+	stamp=$(PNR_DIR)/final_gds.sha256; \
+	if [ -f $$stamp ] && [ -f $(PNR_DIR)/final.gds ] && [ "$$(cat $$stamp)" = "$$digest" ]; then \
+	  echo "final.gds: inputs unchanged"; \
+	else \
+	  rm -f $$stamp; start=$$(date +%s); \
+	  $(PYTHON_EXE) scripts/stream_gds.py --def $(PNR_DIR)/final.def --stack $(STACK_DIR) \
+	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef --gds-dir $(FLOW_HOME)/platforms/asap7/gds \
+	    --out $(PNR_DIR)/final.gds > $(PNR_LOGS)/final_gds.log 2>&1 \
+	    || { tail -20 $(PNR_LOGS)/final_gds.log; echo "final.gds: failed, see $(PNR_LOGS)/final_gds.log"; exit 1; }; \
+	  $(PYTHON_EXE) scripts/check_gds_layers.py $(PNR_DIR)/final.gds || exit 1; \
+	  echo "final.gds: done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$digest > $$stamp; \
+	fi
+endef
+
+.PHONY: gds final
+gds: route
+	$(gds_stream)
+
+final: eco power-sources
+	$(gds_stream)
+
+# BUMP FEED POINTS FOR SIGN-OFF
+# The floorplan stage lists where the bumps land on the M7 straps. Sign-off
+# reads them from a committed include, which this target brings up to date.
+POWER_INCLUDE = signoff/$(TOP).power.toml
+
+.PHONY: power-sources
+power-sources: floorplan
+	@{ echo "[power]"; cat $(PNR_DIR)/bump_sources.toml; } > $(POWER_INCLUDE).new
+	@if cmp -s $(POWER_INCLUDE).new $(POWER_INCLUDE); then \
+	  rm $(POWER_INCLUDE).new; echo "$(POWER_INCLUDE): unchanged"; \
+	else \
+	  mv $(POWER_INCLUDE).new $(POWER_INCLUDE); echo "$(POWER_INCLUDE): written"; \
+	fi
+
+# PICTURE
+.PHONY: layout-picture
+layout-picture:
+	STACK_DIR=$(STACK_DIR) FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(PNR_DIR)/4_place.def \
+	  PICTURE_PNG=$(PNR_DIR)/4_place.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(PNR_LOGS)/picture.log 2>&1
