@@ -199,18 +199,27 @@ module completion #(
     always_ff @(posedge clk) begin
       if (fbeat_valid && (out_slot == 2'(i))) begin
         out_entry[i]  <= fbeat_entry;
-        out_beat[i]   <= fbeat_beat;
         out_state[i]  <= in_state;
         out_socket[i] <= entry_socket[IW'(fbeat_entry)];
         out_agent[i]  <= entry_agent[IW'(fbeat_entry)];
         out_txn[i]    <= entry_txn[IW'(fbeat_entry)];
       end else if (out_load[i]) begin
         out_entry[i]  <= out_entry[(i + 1) % OUT_DEPTH];
-        out_beat[i]   <= out_beat[(i + 1) % OUT_DEPTH];
         out_state[i]  <= out_state[(i + 1) % OUT_DEPTH];
         out_socket[i] <= out_socket[(i + 1) % OUT_DEPTH];
         out_agent[i]  <= out_agent[(i + 1) % OUT_DEPTH];
         out_txn[i]    <= out_txn[(i + 1) % OUT_DEPTH];
+      end
+    end
+
+    // beat number is reset, so the port is known while idle
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        out_beat[i] <= 1'b0;
+      end else if (fbeat_valid && (out_slot == 2'(i))) begin
+        out_beat[i] <= fbeat_beat;
+      end else if (out_load[i]) begin
+        out_beat[i] <= out_beat[(i + 1) % OUT_DEPTH];
       end
     end
   end
@@ -283,13 +292,23 @@ module completion #(
     end
   end
 
+  // response opcode is reset, so the port is known while idle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fab_rsp_op <= '0;
+    end else if (take_cfg) begin
+      fab_rsp_op <= cfg_rsp_op;
+    end else if (take_entry) begin
+      fab_rsp_op <= rsp_err[IW'(rsp_pick_entry)] ? RSP_ERR : (entry_op[IW'(rsp_pick_entry)][1] ? RSP_CMP_WB : RSP_CMP_OWN);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rsp_pick_load) begin
       rsp_pick_onehot <= rsp_next;
       rsp_pick_entry  <= encode(rsp_next);
     end
     if (take_cfg) begin
-      fab_rsp_op       <= cfg_rsp_op;
       fab_rsp_socket   <= cfg_rsp_socket;
       fab_rsp_agent    <= cfg_rsp_agent;
       fab_rsp_txn      <= cfg_rsp_txn;
@@ -297,7 +316,6 @@ module completion #(
       rsp_is_read      <= 1'b0;
       rsp_is_wb        <= 1'b0;
     end else if (take_entry) begin
-      fab_rsp_op       <= rsp_err[IW'(rsp_pick_entry)] ? RSP_ERR : (entry_op[IW'(rsp_pick_entry)][1] ? RSP_CMP_WB : RSP_CMP_OWN);
       fab_rsp_socket   <= entry_socket[IW'(rsp_pick_entry)];
       fab_rsp_agent    <= entry_agent[IW'(rsp_pick_entry)];
       fab_rsp_txn      <= entry_txn[IW'(rsp_pick_entry)];

@@ -84,15 +84,24 @@ module mem_cmd #(
 
   always_ff @(posedge clk) begin
     if (r2_write_loaded) begin
-      mc_cmd_write <= 1'b1;
       mc_cmd_addr  <= r2_addr;
       mc_cmd_tag   <= r2_entry;
       mc_cmd_dir   <= r2_write_dir;
     end else if (c3_taken) begin
-      mc_cmd_write <= c3_write;
       mc_cmd_addr  <= c3_addr;
       mc_cmd_tag   <= c3_entry;
       mc_cmd_dir   <= c3_dir;
+    end
+  end
+
+  // command kind is reset, so the port is known while idle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mc_cmd_write <= 1'b0;
+    end else if (r2_write_loaded) begin
+      mc_cmd_write <= 1'b1;
+    end else if (c3_taken) begin
+      mc_cmd_write <= c3_write;
     end
   end
 

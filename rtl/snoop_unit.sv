@@ -199,15 +199,24 @@ module snoop_unit #(
       pick_index  <= encode(pick_next);
     end
     if (r2_snoop_loaded) begin
-      snp_req_op     <= {1'b0, r2_snoop_op};
       snp_req_socket <= socket_map[2 * r2_snoop_socket +: 2];
       snp_req_tag    <= r2_entry;
       snp_req_addr   <= r2_addr;
     end else if (pick_send) begin
-      snp_req_op     <= {1'b0, pick_inv};
       snp_req_socket <= pick_map[2 * pick_socket +: 2];
       snp_req_tag    <= pick_index;
       snp_req_addr   <= pick_addr;
+    end
+  end
+
+  // snoop opcode is reset, so the port is known while idle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snp_req_op <= '0;
+    end else if (r2_snoop_loaded) begin
+      snp_req_op <= {1'b0, r2_snoop_op};
+    end else if (pick_send) begin
+      snp_req_op <= {1'b0, pick_inv};
     end
   end
 
