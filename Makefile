@@ -15,6 +15,7 @@ SIGNOFF_CORES ?= 8
 include tools/tools.mk
 include flow/flow.mk
 include model/murphi/model.mk
+include tests/checks.mk
 
 SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
