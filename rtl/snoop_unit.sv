@@ -405,8 +405,8 @@ module snoop_unit #(
           to_send[i][pick_socket] <= 1'b0;
         end
 
-        // single-beat responses
-        if (pop && !cur_active && !stray && !is_data && expected && (h_tag == 7'(i))) begin
+        // single-beat responses; an unknown opcode leaves the snoop open
+        if (pop && !cur_active && !stray && !is_data && expected && (h_op <= RSP_I_WB) && (h_tag == 7'(i))) begin
           outstanding[i][responder] <= 1'b0;
           if (allowed && from_owner && (h_op == RSP_S)) begin
             snoop_outcome[i] <= OUTCOME_SHARER;
