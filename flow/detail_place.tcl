@@ -5,6 +5,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source [file join $flow_dir scan_stitch.tcl]
 check_constraints
 
+# PORT BUFFERS
+# Every switching port gets its own buffer beside the pin, so the outside
+# driver and load see one cell and the port paths start and end alike.
+buffer_ports -inputs -outputs
+
 # ELECTRICAL REPAIR
 # The fanout bound also gives scan_en and the resets their buffer trees.
 set_max_fanout $max_fanout [current_design]

@@ -1,0 +1,131 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 7_route
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# TIMING OF THE ROUTED LAYOUT
+# The routed stage's own extraction is read, because extracting here would
+# drop the router's patches from the database that is written below.
+foreach corner $corners {
+  read_spef -corner $corner [file join $results_dir 7_route.spef]
+}
+set start [report_slack_summary [file join $results_dir 8_eco_start_timing.rpt]]
+set setup_miss [expr {[dict get $start setup] < $eco_setup_margin}]
+set hold_miss [expr {[dict get $start hold] < 0}]
+
+# Pins of every net, so that nets whose pins change or move can be found
+# after the repair.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+  }
+  return [lsort $pins]
+}
+
+if {!$setup_miss && !$hold_miss} {
+  puts "ECO: nothing to fix, setup [format %.1f [dict get $start setup]] ps at $setup_corner,\
+    hold [format %.1f [dict get $start hold]] ps at $hold_corner"
+  set changed_nets 0
+  set rerouted 0
+} else {
+  puts "ECO: repairing, setup [format %.1f [dict get $start setup]] ps, hold [format %.1f [dict get $start hold]] ps"
+
+  # REPAIR
+  array set before {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set before([$net getName]) [net_pins $net]
+  }
+  set fixed_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend fixed_cells [$inst getName]
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Only new and resized cells may move.
+  set locked {}
+  foreach name $fixed_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # WIRES OF TOUCHED NETS
+  set changed_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![info exists before($name)] || $before($name) ne [net_pins $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed_nets
+    }
+  }
+  puts "ECO: nets with new or moved pins: $changed_nets"
+  global_route -end_incremental
+
+  # DETAILED ROUTE AND FILL
+  set_thread_count $route_threads
+  set rerouted 1
+  detailed_route -output_drc [file join $results_dir 8_eco_drc.rpt] -droute_end_iter $route_end_iter -verbose 1
+  filler_placement $fill_masters
+  global_connect
+  check_supplies
+  if {[catch {check_placement -verbose} result]} {
+    stage_fail "placement is not legal after the ECO: $result"
+  }
+}
+
+# ROUTER VIOLATIONS
+# Without an ECO the routed stage's own count stands.
+set drc_report [file join $results_dir [expr {$rerouted ? "8_eco_drc.rpt" : "7_route_drc.rpt"}]]
+set violations 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts "router violations: $violations"
+
+# OUTPUTS BEFORE EXTRACTION
+save_stage 8_eco
+write_def [file join $results_dir final.def]
+write_verilog [file join $results_dir 8_eco.v]
+write_verilog [file join $results_dir final.v]
+
+# TIMING AFTER THE ECO
+if {$rerouted} {
+  load_extracted_parasitics [file join $results_dir 8_eco.spef]
+}
+set end [report_slack_summary [file join $results_dir 8_eco_timing.rpt]]
+set channel [open [file join $results_dir 8_eco_summary.rpt] w]
+puts $channel [format "setup %.1f ps before, %.1f ps after" [dict get $start setup] [dict get $end setup]]
+puts $channel [format "hold %.1f ps before, %.1f ps after" [dict get $start hold] [dict get $end hold]]
+puts $channel "nets rerouted: $changed_nets"
+puts $channel "router violations: $violations"
+close $channel
+report_design_area
+if {$violations > 0} {
+  stage_fail "the ECO leaves $violations router violations, see $drc_report"
+}
