@@ -58,3 +58,20 @@ ci:
 
 # STAGE ORDER
 floorplan: synth
+
+# HAND-OFF VIEWS
+# LEF, netlist and SDC come with the slow corner's session, a Liberty view
+# and SPEF with each corner's, and the GDS is the routed one.
+VIEWS_DIR     ?= build/views
+VIEW_CORNERS  ?= SS TT FF
+
+.PHONY: views
+views: final
+	@mkdir -p $(VIEWS_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views: $$corner"; \
+	  $(PNR_ENV) VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl \
+	    > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	@ls $(VIEWS_DIR)

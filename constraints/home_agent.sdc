@@ -38,7 +38,11 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Block timing views are written without the driver, because the timing
+# model would count its delay into every arc and the chip adds its own.
+if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # DERATES

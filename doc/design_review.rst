@@ -81,9 +81,10 @@ fixed.
        only about 119-cycle round trips for reads that change no
        directory. WbOtoI reads first and holds an entry as long.
      - medium
-     - The plan derives the covered round trip from N_ENTRIES (103
-       cycles for reads alone, with the writeback reserve). A shortfall
-       at 128 cycles is a listed miss with its figure and cause.
+     - The plan derives the covered round trip from N_ENTRIES (71
+       cycles for reads alone at the chosen 48 entries, with the
+       writeback reserve). A shortfall at 128 cycles is a listed miss
+       with its figure and cause (0.2735 and 0.4330 lines per cycle).
      - ``+test=readsonly`` and ``+test=wbotoi``.
    * - 7
      - Eight macros and four channels in the 87.5 µm west half leave

@@ -46,7 +46,7 @@ clock_gate          wrapper of the kit's integrated clock gate
 reset_sync          two-flop reset synchronizer
 ==================  ===========================================================  =========
 
-The register counts are estimates for N_ENTRIES = 64. An entry holds
+The register counts are the plan's estimates for N_ENTRIES = 64. An entry holds
 about 120 bits: the line address (40), the requester's socket, agent and
 transaction ID (22), opcode, chain links and flags, the directory read
 and the one to write, the snoops outstanding and answered, and the two
@@ -253,6 +253,27 @@ scan flops at 0.36 µm² (4,000 µm²) and about 39,000 other cells at
 0.09 µm² on average (3,500 µm²). The first synthesis sets the figure, and
 the outline is derived again from it before freeze.
 
+The first synthesis at N_ENTRIES = 48 (see `Choice of N_ENTRIES`_) gave
+the outline that the flow uses.
+
+==================================================  ==================
+item                                                value
+==================================================  ==================
+standard cells, synthesized                         8,253 µm²
+scan swap, 13,507 flops x 0.0729 µm²                985 µm²
+macros, by their Liberty area                       2,202 µm²
+core at 50% utilization, 11,439 / 0.5               22,878 µm²
+width, √(22,878 x 1.6)                              191.3 µm
+height, 191.3 / 1.6                                 119.6 µm
+outline, 3,544 sites by 443 rows                    191.4 x 119.6 µm
+die, with a 2.16 µm margin on each side             195.7 x 123.9 µm
+==================================================  ==================
+
+The margin of 2.16 µm is the smallest that lies on both the 0.27 µm row
+grid and the 0.048 µm M4 track grid, so the macro pins stay on tracks.
+The pin counts below were worked for the planned outline. The real
+edges are 9% longer, so every share drops accordingly.
+
 Pins go on the layers whose direction leaves the edge: M4 and M6 on the
 west and east edges, M5 and M7 on the north and south edges. The kit's
 pitches are 0.048 µm on M4 and M5 and 0.064 µm on M6 and M7. The power
@@ -448,43 +469,70 @@ RT + 10, and WbMtoI about 10 cycles.
 By Little's law, the entries in use are the sum over request types of
 the request rate times the holding time. The rates follow from the bus
 limit of 0.5 lines per cycle. Reads can use only N_ENTRIES - WB_RESERVE
-= 56 entries, while writebacks can use all 64.
+entries, while writebacks can use all of them.
 
-================================  ====================  =========  ============
-case at 0.5 lines per cycle       requests per cycle    entries    RT covered
-                                                        at 128     by 64 entries
-================================  ====================  =========  ============
-reads alone, no directory change  0.5                   69         103
-reads as in the workload and      0.173 + 0.086         36         236
+================================  ====================  =========  ===========  ===========
+case at 0.5 lines per cycle       requests per cycle    entries    RT covered   RT covered
+                                                        at 128     by 48        by 64
+================================  ====================  =========  ===========  ===========
+reads alone, no directory change  0.5                   69         71           103
+reads as in the workload and      0.173 + 0.086         36         176          236
 WbOtoI, 2:1
-workload                          0.189 + 0.047 +       33         258
+workload                          0.189 + 0.047 +       33         191          258
                                   0.047
-================================  ====================  =========  ============
+================================  ====================  =========  ===========  ===========
 
-For reads alone the covered round trip is 2 x 56 - 9 = 103 cycles. If
-reads could use all 64 entries it would be 2 x 64 - 9 = 119 cycles, which
-is still short of 128. The entry limit on reads is
-(N_ENTRIES - WB_RESERVE) / (RT + 9) per cycle, which is 56 / 137 = 0.41
-at RT = 128. The ports do not limit reads sooner, since the read-return
-buffer's ports and ``fab_rdat`` each carry one beat per cycle, the same
-0.5 lines as the bus. Every memory command moves one line, so ``mc_cmd``
-carries at most 0.5 commands per cycle.
+For reads alone the covered round trip is 2 x (N_ENTRIES - WB_RESERVE)
+- 9 cycles. The entry limit on reads is (N_ENTRIES - WB_RESERVE) /
+(RT + 9) per cycle. The ports do not limit reads sooner, since the
+read-return buffer's ports and ``fab_rdat`` each carry one beat per
+cycle, the same 0.5 lines as the bus. Every memory command moves one
+line, so ``mc_cmd`` carries at most 0.5 commands per cycle.
 
-The two mixed cases reach the bus limit with entries to spare. For the
-workload this holds for any split of the writebacks, which need 30
-entries with all WbMtoI and 36 with all WbOtoI.
+The mixed cases hold the bus limit only while the round trip stays
+near 128 cycles. At the bus limit the memory model returns a read only
+when the bus is free, so reads also queue behind write data, the
+holding time grows and more entries are needed than the table shows.
 
-The workload run and the WbOtoI run should both print 0.5 at RT = 128.
-The reads-only run is expected to print about 0.41, and this is a listed
-miss. Reads that change no directory move one line per entry holding,
-and 56 entries carry 56 / 137 = 0.41 lines per cycle at a 128-cycle round
-trip.
+Choice of N_ENTRIES
+-------------------
 
-Reads alone at RT = 128 need N_ENTRIES ≥ 8 + 0.5 x 137 = 77. An entry
-costs about 60 µm² of cells, so 80 entries would add about 1,000 µm² of
-cells and 2,000 µm² of core, for an outline of about 185 x 116 µm. The
-trial synthesis decides N_ENTRIES within 48 to 80 before the outline is
-fixed.
+N_ENTRIES sets the tracker's size, and the tracker holds most of the
+registers. Trial synthesis of the complete RTL at the slow corner gave
+these counts (runs/ has the record).
+
+==========  =======  =========  ==========
+N_ENTRIES   cells    registers  cell area
+==========  =======  =========  ==========
+48          56,493   13,512     8,253 µm²
+64          70,050   16,096     10,132 µm²
+80          83,783   18,683     12,086 µm²
+==========  =======  =========  ==========
+
+Each entry costs about 850 cells and 160 registers. The requirement asks
+for about 50,000 instances, and N_ENTRIES = 48 comes nearest, so we set
+it there. The count is still 13% above the figure, because the snoop
+unit, completion and the staging registers are larger than the plan's
+estimate. Nothing is padded and no function is cut.
+
+At 48 entries the workload run still reaches 0.5000 lines per cycle,
+with a mean holding time of 158 cycles. The two other throughput runs
+fall short at a 128-cycle round trip, and both are listed misses:
+
+======================================  =========  =========
+run                                     48         64
+======================================  =========  =========
+workload (``lines_per_cycle``)          0.5000     0.5000
+reads alone                             0.2735     0.3845
+reads with WbOtoI                       0.4330     0.4999
+======================================  =========  =========
+
+Reads alone are limited by 40 read entries at a holding time near
+146 cycles (40 / 146 = 0.27). Reads with WbOtoI need about 36 entries
+at a 128-cycle round trip, but the queueing behind write data stretches
+the round trip at the bus limit, and 48 entries then run out. Covering
+reads alone at RT = 128 would need N_ENTRIES of at least 8 + 0.5 x 137 =
+77, about 25,000 cells more than the chosen size.
 
 Power grid and IR drop
 ----------------------
@@ -565,20 +613,21 @@ CAM wiring. The grid's track share per layer is reported by
 Measured figures
 ----------------
 
-The first synthesis and placement runs give these figures.
+The trial synthesis (run 01) and the placement of the 48-entry netlist
+(run 03) give these figures. ``runs/`` has the records.
 
-======================================  ================  ============
+======================================  ================  ====================
 figure                                  planned           measured
-======================================  ================  ============
-cells at N_ENTRIES = 64                 about 50,000      see runs/
-cell area with scan                     about 7,500 µm²   see runs/
-outline                                 175 x 110 µm      see runs/
-placed WNS, uclk                        ≥ 0               see runs/
-placed WNS, rclk                        ≥ 0               see runs/
-bench_lines_per_cycle, workload         0.5               see runs/
-reads_only_lines_per_cycle              0.41 (miss)       see runs/
-reads_wbotoi_lines_per_cycle            0.5               see runs/
-======================================  ================  ============
+======================================  ================  ====================
+cells                                   about 50,000      56,493 at 48 entries
+cell area with scan                     about 7,500 µm²   9,238 µm²
+outline, core                           175 x 110 µm      191.4 x 119.6 µm
+placed WNS, uclk, SS                    ≥ 0               +65.7 ps
+placed WNS, rclk, SS                    ≥ 0               +258.8 ps
+bench_lines_per_cycle, workload         0.5               0.5000
+reads_only_lines_per_cycle              0.41 (miss)       0.2735 (miss)
+reads_wbotoi_lines_per_cycle            0.5               0.4330 (miss)
+======================================  ================  ====================
 
 References
 ----------
