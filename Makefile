@@ -33,13 +33,19 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)-bench
 
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)-function
 
 early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/4_place.def --out $(SIGNOFF_OUT)-early
 
+# The whole sign-off run, then the project's own checks on the same layout.
+# Both always run, and the target fails if either does.
 signoff: final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)-full
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)-full || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(PYTHON) scripts/grid_share.py --def $(PNR_DIR)/final.def || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary counts them, so one failure does not hide the next.

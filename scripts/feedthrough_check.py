@@ -220,8 +220,10 @@ def main():
             gates = feed.clock_of(flop)[2]
             if len(gates) == 1:
                 enables.add((stage, gates[0]))
+    # The data gates also close while the synchronized reset is active, so
+    # their enables may pass a reset gate like the valid path.
     for stage, gate in sorted(enables):
-        trace = feed.trace(netlist.pin_net(gate, "ENA"), False)
+        trace = feed.trace(netlist.pin_net(gate, "ENA"), True)
         expected = "ring_in_valid" if stage == 1 else (valid_flops[0] if valid_flops else None)
         if trace.name != expected:
             faults.append(f"stage {stage} gate {gate} is enabled from {trace.name or trace.fault}, not {expected}")
