@@ -51,8 +51,17 @@ Clocks and resets
   their links are dropped.
 - The port budgets count from the mean clock arrival at the block's
   registers. The chip's clock at the ``uclk`` and ``rclk`` pins should
-  therefore arrive early by the block's insertion delay (see
-  ``runs/runs.rst`` for the routed figure).
+  therefore arrive early by the block's insertion delay.
+
+=====  ==========  ==========  ==========  =================================
+clock  SS          TT          FF          port registers from the mean, SS
+=====  ==========  ==========  ==========  =================================
+uclk   244 ps      182 ps      147 ps      within 10.7 ps
+rclk   211 ps      159 ps      130 ps      within 5.8 ps
+=====  ==========  ==========  ==========  =================================
+
+The figures are the mean insertion delay over every register of the
+clock in the routed block of run 06, from ``make port-registers``.
 
 Port timing
 -----------
@@ -87,8 +96,11 @@ floorplan.
 
 The requirement allows 3% static drop per rail. The block's own drop at
 its bumps counts against that figure together with the chip's drop from
-the supply to the bumps, since the two add. The block's share measured
-by sign-off is in ``runs/``; the chip keeps the rest.
+the supply to the bumps, since the two add. Sign-off measured 19.8 mV
+(2.83% of 0.7 V) inside the block at the workload's 69 mW, so the chip
+keeps only 0.17% (1.2 mV) ahead of the bumps. A chip that needs more
+must either lower the bump pitch over the macro row or widen the block's
+M6 straps, which already take 19.1% of the tracks against 20%.
 
 Hand-off views
 --------------

@@ -10,14 +10,14 @@ cells, 1,184 µm² of scan growth (16,241 flops from DFFHQNx1 to SDFHx1)
 and 2,202 µm² of macros, 50% utilization at 1.6:1 gave a core of
 208.44 x 130.68 µm (3,860 sites by 484 rows).
 
-=====================================  ============  ============
+=====================================  =============  ============
 figure                                 before repair  placed
-=====================================  ============  ============
-uclk WNS, SS                           -115.6 ps     +95.1 ps
-uclk TNS, SS                           -16.6 ns      0
-rclk WNS, SS                           met           +309.5 ps
-utilization                            45.7%         52.4%
-=====================================  ============  ============
+=====================================  =============  ============
+uclk WNS, SS                           -115.6 ps      +95.1 ps
+uclk TNS, SS                           -16.6 ns       0
+rclk WNS, SS                           met            +309.5 ps
+utilization                            45.7%          52.4%
+=====================================  =============  ============
 
 Hold at FF was not repaired at this stage. The macro write-data inputs
 miss it by about 13 ps, which the clock-tree stage must mend.

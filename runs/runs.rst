@@ -1,0 +1,27 @@
+Runs
+====
+
+Every run that decided something, in order. WNS and TNS are setup at the
+slow corner (SS) on uclk, hold is the worst hold slack at the fast
+corner (FF). Overflow is the number of gcell edges over the adjusted
+capacity at global route. Area is the cell area, or utilization of the
+core where noted.
+
+===  ==============================  ========  ============  =========  ======  =========  ==========  ====  ==============
+run  what                            commit    stage         WNS        TNS     hold       overflow    DRC   area
+===  ==============================  ========  ============  =========  ======  =========  ==========  ====  ==============
+01   trial synthesis, 48/64/80       ea2705e   synthesis     -168 ps*   n/a     n/a        n/a         n/a   8,253 µm² (48)
+02   first placement, 64 entries     partial   global route  +95.1 ps   0       not run    44, 1 each  n/a   52.4% util.
+03   placement, 48 entries           cf52675   global route  +65.7 ps   0       not run    19, 1 each  n/a   52.7% util.
+04   mutants and coverage            7ce48a1   bench         n/a        n/a     n/a        n/a         n/a   n/a
+05   first routed pass, stale        partial   sign-off      +145 ps    0       -5.8 ps**  0           0     65% util.
+06   routed, 48 entries              16cf022   sign-off      +58.8 ps   0       +12.2 ps   1, 1 each   0     60.4% util.
+===  ==============================  ========  ============  =========  ======  =========  ==========  ====  ==============
+
+\* synthesis's own estimate before placement and repair, not a placed
+figure. \*\* sign-off's figure; the flow's own extraction read +15.5 ps.
+Runs 05 and 06 give sign-off's setup and hold figures.
+
+Records: r01_trial_synthesis.rst, r02_first_placement.rst,
+r03_placement_48_entries.rst, r04_mutants_and_coverage.rst,
+r05_first_routed_pass.rst, r06_routed_and_signed_off.rst.

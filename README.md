@@ -1,0 +1,97 @@
+# Cantanhede-HA: directory home agent tracker
+
+`home_agent` is the directory home agent for one DDR5 subchannel of a
+four-socket server processor. It takes coherent requests from the fabric
+mesh stop, reads each line with its 6-bit directory from the memory
+controller, snoops only the recorded holders over the inter-socket link,
+merges their answers and writes the line back with the new directory when
+needed. A 320-bit ring bus on its own clock passes through the block from
+west to east in exactly two cycles. The processor carries 24 copies, one
+beside each memory controller.
+
+The block is built flat on ASAP7 with the metal stack cut to M7, at a uclk
+of 800 MHz, with 48 tracker entries and eight 128x64 register-file macros.
+
+![Routed block](doc/layout.png)
+
+The picture shows the routed block of run 06 (195.7 x 123.9 µm): the
+write-data and read-return macros in MY and R0 pairs along the south
+edge, the ring band along the north edge, fabric pins on the west edge.
+
+## Status
+
+RTL freeze is declared at commit `7ce48a1`. Later RTL changes need a
+reason from a report, a review or a failing test.
+
+The routed block of run 06 passed every check of the whole sign-off run
+in both modes but one: `record`, which needs the figures that a run
+with `--record` writes to `runs/signoff.csv`. The design is **not signed
+off** until a run gives SIGNOFF PASS. The project's own checks pass on
+the same layout. Two throughput runs that the plan asked for fall short
+of 0.5 lines per cycle and stand in `signoff/pending` as listed misses.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| uclk setup, SS, routed | 1.25 ns | slack +58.8 ps | run 06, `16cf022` |
+| hold, SS and FF, both modes | ≥ 0 | +12.2 ps (FF), +35.2 ps (SS) | run 06 |
+| rclk setup, SS, routed | 1.0 ns | met (+238.7 ps in the flow) | run 06 |
+| CAM match and allocate | 1 cycle | 4 edges from request to memory read, bench assertion | `+test=chains` |
+| read return to snoop or write command | at most 4 cycles | bench assertion passes | `+test=directed`, `+test=chains` |
+| feed-through latency | exactly 2 rclk cycles | bench assertion; two flops per bit in the routed netlist | `+test=ring`, `make feedthrough` |
+| throughput, workload | at least 0.5 lines per cycle | 0.5000 | `+test=workload`, run 06 |
+| reads alone at a 128-cycle round trip | 0.5 (plan) | 0.2735, listed miss | `+test=readsonly` |
+| reads with WbOtoI at 128 cycles | 0.5 (plan) | 0.4330, listed miss | `+test=wbotoi` |
+| instances | about 50,000 | 56,647 logic cells at 48 entries | run 06 |
+| SLVT share | at most 25% | 1.5% | run 06, `make slvt` |
+| outline | 1.6:1 at 50% start | core 191.4 x 119.6 µm, die 195.7 x 123.9 µm | run 03 |
+| grid share of M6, M7 | at most 20%, 30% | 19.1%, 26.4% | run 06, `scripts/grid_share.py` |
+| layers | M1 to M7 only | nothing above M7 in the GDS | run 06, `make gds` |
+| static IR drop | at most 3% per rail | 2.83% (19.8 mV) | run 06 |
+| clock skew, slew | sign-off's limits | 17.8 ps, 35.7 ps | run 06 |
+| DRC, LVS, routing | no violation | 0, pass, 0 | run 06 |
+| bench coverage | 90% lines and branches | 99.81% lines, 99.75% branches | run 06 |
+| mutants | 85% and 70% | 93.3%, 95.0% | run 06 |
+
+`runs/runs.rst` keeps every run with its figures, and each record says
+what was run and what was not.
+
+## Using the repository
+
+Tools needed: the `signoff` command (the project's sign-off; only its
+SIGNOFF PASS counts as signed off), synthesis, the router, the simulator
+and the equivalence checker (see [tools/README.rst](tools/README.rst) for
+their versions and which tool runs each step), OpenROAD for pictures,
+KLayout for the GDS, Verilator, Python 3 and make. The ASAP7 kit is read
+from `$FLOW_HOME/platforms/asap7`, and the M1 to M7 stack is derived from
+it at build time (`make stack`).
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the bench and mutants through the sign-off command, synthesis
+and placement with the floorplan check, the equivalence proof of the
+placed netlist and the early sign-off run, and ends with one line
+`ci: N passed, N failed`. It takes about 16 minutes on 15 cores.
+
+| target | what it does |
+|---|---|
+| `make synth` | synthesis at the slow corner into `build/synth/` |
+| `make place` | floorplan, grid, scan swap, placement, scan stitching, repair, checks |
+| `make groute` | global route and the congestion report |
+| `make final` | clock trees, routing, ECO and the GDS on the seven-layer stack |
+| `make equiv` | equivalence of the placed netlist with the RTL |
+| `make signoff` | everything from a clean checkout, then the whole sign-off run |
+| `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, port registers, feed-through |
+| `make model` | the Murphi models (outside CI) |
+
+`build/` holds every generated file and is never committed.
+
+## Documents
+
+- [doc/plan.rst](doc/plan.rst): the plan, with floorplan, clocking and the derived sizes and margins
+- [doc/interface.rst](doc/interface.rst): what is seen at the ports and registers
+- [doc/design_review.rst](doc/design_review.rst): the review of the plan and the test of each finding
+- [doc/models.rst](doc/models.rst): the protocol models, what they found and what they leave out
+- [tests/README.rst](tests/README.rst): the project's own checks
+- [runs/runs.rst](runs/runs.rst): the run table and records
