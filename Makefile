@@ -67,7 +67,8 @@ floorplan: synth
 
 # HAND-OFF VIEWS
 # LEF, netlist and SDC come with the slow corner's session, a Liberty view
-# and SPEF with each corner's, and the GDS is the routed one.
+# and SPEF with each corner's, and the GDS is the routed one. The pin order
+# and the grid's track shares go with them.
 VIEWS_DIR     ?= build/views
 VIEW_CORNERS  ?= SS TT FF
 
@@ -80,4 +81,6 @@ views: final
 	    > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	$(PYTHON) scripts/pin_order.py $(PNR_DIR)/final.def --out $(VIEWS_DIR)/$(TOP).pins.csv
+	$(PYTHON) scripts/grid_share.py --def $(PNR_DIR)/final.def > $(VIEWS_DIR)/grid_share.txt
 	@ls $(VIEWS_DIR)

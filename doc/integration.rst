@@ -106,8 +106,11 @@ Hand-off views
 --------------
 
 ``make final`` builds the routed database and the GDS on the seven-layer
-stack, and ``make views`` writes the LEF abstract, a Liberty view for
-each corner, the netlist, SPEF and the SDC into ``build/views/``. The
+stack, and ``make views`` writes the LEF abstract, a Liberty view and
+SPEF for each corner, the netlist, the SDC, the pin order by edge
+(``home_agent.pins.csv``) and the grid's track share per layer into
+``build/views/``. The static drop per rail is the sign-off run's
+``ir`` figure, given above. The
 stack itself comes from ``scripts/derive_stack.py``, which removes only
 M8, M9 and their vias from the kit's technology view.
 

@@ -63,3 +63,16 @@ The project's own checks on the same layout (``make checks``):
 
 The IR drop of 2.83% leaves 0.17% of the 3% for the chip's drop ahead
 of the bumps. The integration notes say so.
+
+Not done or not met in this pass:
+
+- The trunk rule (double width and spacing) was assigned to the clock
+  trunks, but the router wrote most of their wire at minimum width and
+  warned so (DRT-9973). Skew and slew pass without it.
+- The ECO stage ran and found nothing to repair, so its repair branch is
+  still untried on a real miss.
+- No LVS deck exists for the kit. Sign-off traced the GDS's metal and
+  vias to the cells' pins and extracted no device, and the register
+  files are black boxes taken as their LEF pins.
+- Paths through the register files rest on their typical-only timing
+  view with the 10% derate, so those slacks are estimates.
