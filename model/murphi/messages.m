@@ -259,7 +259,7 @@ begin
   end;
 end;
 
--- TRACKER HELPERS
+-- TRACKER FUNCTIONS
 
 function ReadCount() : EntryCount;
 var n : EntryCount;

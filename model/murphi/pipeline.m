@@ -61,7 +61,7 @@ type
 var
   m : Machine;
 
--- HELPERS
+-- FUNCTIONS
 
 function Ready(s : Machine) : boolean;
 var free : 0..ENTRIES; busy : 0..2;
