@@ -16,6 +16,7 @@ run  what                            commit    stage         WNS        TNS     
 04   mutants and coverage            7ce48a1   bench         n/a        n/a     n/a        n/a         n/a   n/a
 05   first routed pass, stale        partial   sign-off      +145 ps    0       -5.8 ps**  0           0     65% util.
 06   routed, 48 entries              16cf022   sign-off      +58.8 ps   0       +12.2 ps   1, 1 each   0     60.4% util.
+07   recorded sign-off, run 06       4671564   SIGNOFF PASS  +58.8 ps   0       +12.2 ps   1, 1 each   0     60.4% util.
 ===  ==============================  ========  ============  =========  ======  =========  ==========  ====  ==============
 
 \* synthesis's own estimate before placement and repair, not a placed
@@ -24,4 +25,5 @@ Runs 05 and 06 give sign-off's setup and hold figures.
 
 Records: r01_trial_synthesis.rst, r02_first_placement.rst,
 r03_placement_48_entries.rst, r04_mutants_and_coverage.rst,
-r05_first_routed_pass.rst, r06_routed_and_signed_off.rst.
+r05_first_routed_pass.rst, r06_routed_and_signed_off.rst,
+r07_signoff_pass.rst.
