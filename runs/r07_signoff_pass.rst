@@ -49,5 +49,18 @@ has no LVS deck, so LVS traced the GDS's metal and vias to the cells'
 pins without extracting devices.
 
 This run judged the layout built in the working tree by the committed
-flow. The same command from a clean checkout (``make signoff``) was
-started next, and its outcome is recorded below when it ends.
+flow. The same command was then run from a clean checkout of commit
+``4671564`` with ``make signoff``, which rebuilt everything from
+synthesis to GDS, ran the whole sign-off command and then the project's
+own checks (60 min in all at 8 threads).
+
+- The rebuilt layout gave the same figures to the last digit (setup
+  +58.8 ps, hold +12.2 ps, 69.1 mW, 700,382 µm of wire), since the
+  flow runs at a fixed thread count.
+- The sign-off command ended in ``SIGNOFF PASS home_agent: 29 passed;
+  not applicable: frozen, antenna, rebuilt, levels, faults``. The
+  ``record`` check held all 21 recorded figures within 2%.
+- The own checks passed: scan shift through all 18 chains, the
+  four-state reset simulation, SLVT at 1.5%, the port-register report at
+  three corners, two flops per feed-through bit, and the grid share of
+  19.1% on M6 and 26.4% on M7.

@@ -17,6 +17,7 @@ run  what                            commit    stage         WNS        TNS     
 05   first routed pass, stale        partial   sign-off      +145 ps    0       -5.8 ps**  0           0     65% util.
 06   routed, 48 entries              16cf022   sign-off      +58.8 ps   0       +12.2 ps   1, 1 each   0     60.4% util.
 07   recorded sign-off, run 06       4671564   SIGNOFF PASS  +58.8 ps   0       +12.2 ps   1, 1 each   0     60.4% util.
+07b  make signoff, clean checkout    4671564   SIGNOFF PASS  +58.8 ps   0       +12.2 ps   1, 1 each   0     60.4% util.
 ===  ==============================  ========  ============  =========  ======  =========  ==========  ====  ==============
 
 \* synthesis's own estimate before placement and repair, not a placed

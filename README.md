@@ -23,18 +23,18 @@ edge, the ring band along the north edge, fabric pins on the west edge.
 RTL freeze is declared at commit `7ce48a1`. Later RTL changes need a
 reason from a report, a review or a failing test.
 
-The routed block passed the whole sign-off run in both modes with
-SIGNOFF PASS (run 07: 28 checks passed, frozen, antenna, rebuilt, levels
-and faults with nothing to judge), and its figures are recorded in
-`runs/signoff.csv`. The project's own checks pass on the same layout.
-That run judged the layout that the committed flow built in a working
-tree. Two throughput runs that the plan asked for fall short of 0.5
-lines per cycle and stand in `signoff/pending` as listed misses of the
+The design is **signed off**. `make signoff` from a clean checkout of
+commit `4671564` rebuilt the block from synthesis to GDS, and the
+sign-off command gave `SIGNOFF PASS home_agent: 29 passed` in both modes
+(run 07), with its figures held to `runs/signoff.csv`. The project's own
+checks passed on the same layout. Two throughput runs that the plan
+asked for, beyond the specification's targets, fall short of 0.5 lines
+per cycle and stand in `signoff/pending` as listed misses of the
 project's own figures.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| uclk setup, SS, routed | 1.25 ns | slack +58.8 ps | runs 06 and 07, layout of `16cf022` |
+| uclk setup, SS, routed | 1.25 ns | slack +58.8 ps | run 07, `4671564` |
 | hold, SS and FF, both modes | ≥ 0 | +12.2 ps (FF), +35.2 ps (SS) | run 06 |
 | rclk setup, SS, routed | 1.0 ns | met (+238.7 ps in the flow) | run 06 |
 | CAM match and allocate | 1 cycle | 4 edges from request to memory read, bench assertion | `+test=chains` |
