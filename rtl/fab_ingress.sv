@@ -47,6 +47,8 @@ module fab_ingress #(
 
   logic       ready_rd_q;
   logic       ready_wb_q;
+  logic       promise_rd_q;   // ready of the previous cycle
+  logic       promise_wb_q;
   logic       ready_wdat_q;
   logic [6:0] used_total;
   logic [6:0] used_reads;
@@ -71,8 +73,10 @@ module fab_ingress #(
   assign fab_req_ready_wb = ready_wb_q & ~rst;
   assign fab_wdat_ready   = ready_wdat_q & ~rst;
 
-  assign take_rd         = fab_req_valid & fab_req_ready_rd & ~op_is_wb;
-  assign take_wb         = fab_req_valid & fab_req_ready_wb & op_is_wb;
+  // A class stays open for one cycle after its ready falls, so a sender that
+  // chooses from the previous cycle's readies never blocks the other class.
+  assign take_rd         = fab_req_valid & (ready_rd_q | promise_rd_q) & ~rst & ~op_is_wb;
+  assign take_wb         = fab_req_valid & (ready_wb_q | promise_wb_q) & ~rst & op_is_wb;
   assign take_entry      = take_wb | (take_rd & op_is_entry_read);
   assign take_cfg        = take_rd & ~op_is_entry_read;
   assign take_wdat       = fab_wdat_valid & fab_wdat_ready;
@@ -102,6 +106,8 @@ module fab_ingress #(
       beat1_due    <= 1'b0;
       ready_rd_q   <= 1'b0;
       ready_wb_q   <= 1'b0;
+      promise_rd_q <= 1'b0;
+      promise_wb_q <= 1'b0;
       ready_wdat_q <= 1'b0;
     end else begin
       used_total   <= used_total_next;
@@ -109,9 +115,12 @@ module fab_ingress #(
       used_cfg     <= used_cfg_next;
       wd_free      <= wd_free_next;
       beat1_due    <= beat1_due_next;
-      ready_rd_q   <= (used_total_next < 7'(N_ENTRIES)) && (used_reads_next < 7'(READ_LIMIT))
-                      && (used_cfg_next < 3'(CFG_DEPTH));
-      ready_wb_q   <= used_total_next < 7'(N_ENTRIES);
+      // room for two: one for a transfer in this cycle, one for the promise
+      ready_rd_q   <= (used_total_next < 7'(N_ENTRIES - 1)) && (used_reads_next < 7'(READ_LIMIT - 1))
+                      && (used_cfg_next < 3'(CFG_DEPTH - 1));
+      ready_wb_q   <= used_total_next < 7'(N_ENTRIES - 1);
+      promise_rd_q <= ready_rd_q;
+      promise_wb_q <= ready_wb_q;
       ready_wdat_q <= beat1_due_next || (wd_free_next != '0);
     end
   end
