@@ -306,7 +306,7 @@ place_edge_pins south [concat mc_cmd_valid mc_cmd_write [bus mc_cmd_addr 40] [bu
 # NORTH PINS
 set north_quarter [expr {$die_width / 4.0}]
 place_edge_pins north [concat [bus scan_in 18] scan_en] {M5 M7} $pin_corner_keepout [expr {$north_quarter - 1.0}]
-place_edge_pins north [concat snp_req_valid [bus snp_req_op 2] [bus snp_req_socket 2] [bus snp_req_tag 7] \
+place_edge_pins north [concat snp_req_valid [bus snp_req_op 2] [bus snp_req_socket 2] [bus snp_req_state 2] [bus snp_req_tag 7] \
   [bus snp_req_addr 40] snp_req_ready snp_rsp_valid [bus snp_rsp_op 3] [bus snp_rsp_socket 2] \
   [bus snp_rsp_tag 7] snp_rsp_beat [bus snp_rsp_data 256] snp_rsp_ready] {M5 M7} \
   $north_quarter [expr {3 * $north_quarter}]

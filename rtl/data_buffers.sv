@@ -40,7 +40,9 @@ module data_buffers #(
   input  logic [5:0]    r3_rr_slot,
   input  logic          r3_free_wd,
   input  logic [5:0]    r3_wd_slot,
-  output logic [1:0]    rr_freed,
+  input  logic          merge_free_rr,
+  input  logic [5:0]    merge_rr_slot,
+  output logic [2:0]    rr_freed,
   output logic [1:0]    wd_freed,
 
   input  logic          wjob_valid,
@@ -150,15 +152,16 @@ module data_buffers #(
   logic [5:0]    w_free_slot;
   logic [5:0]    f_free_slot;
   logic [63:0]   rr_release;
-  logic [1:0]    rr_release_count;
+  logic [2:0]    rr_release_count;
   logic [6:0]    rr_free_count_next;
 
   assign rr_alloc = r0_valid && !r0_beat;
   assign r0_slot  = r0_beat ? r0_slot_held : encode(rr_pick);
 
   always_comb begin
-    rr_release = slot_bit(r3_free_rr, r3_rr_slot) | slot_bit(w_free_rr, w_free_slot) | slot_bit(f_free_rr, f_free_slot);
-    rr_release_count = 2'(r3_free_rr) + 2'(w_free_rr) + 2'(f_free_rr);
+    rr_release = slot_bit(r3_free_rr, r3_rr_slot) | slot_bit(w_free_rr, w_free_slot) | slot_bit(f_free_rr, f_free_slot)
+                 | slot_bit(merge_free_rr, merge_rr_slot);
+    rr_release_count = 3'(r3_free_rr) + 3'(w_free_rr) + 3'(f_free_rr) + 3'(merge_free_rr);
     rr_free_count_next = rr_free_count - 7'(rr_alloc) + 7'(rr_release_count);
   end
 

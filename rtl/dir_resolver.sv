@@ -39,6 +39,7 @@ module dir_resolver #(
   output logic                        r2_snoop,
   output logic                        r2_snoop_op,
   output logic [1:0]                  r2_snoop_socket,
+  output logic [1:0]                  r2_snoop_state,
   input  logic                        r2_snoop_loaded,
 
   output logic                        r3_valid,
@@ -64,6 +65,7 @@ module dir_resolver #(
   output logic                        r3_snoop_op,
   output logic [1:0]                  r3_owner,
   output logic                        r3_owner_snooped,
+  output logic                        r3_owner_m,
   output logic [1:0]                  r3_errors
 );
 
@@ -73,6 +75,10 @@ module dir_resolver #(
   localparam logic [1:0] OP_RD_OWN     = 2'd1;
   localparam logic [1:0] OP_WB_M_TO_I  = 2'd2;
   localparam logic [1:0] OP_WB_O_TO_I  = 2'd3;
+
+  localparam logic [1:0] SNOOP_STATE_S = 2'd1;
+  localparam logic [1:0] SNOOP_STATE_M = 2'd2;
+  localparam logic [1:0] SNOOP_STATE_O = 2'd3;
 
   localparam logic [1:0] OUTCOME_REMOVED = 2'd0;
   localparam logic [1:0] OUTCOME_SHARER  = 2'd1;
@@ -212,6 +218,7 @@ module dir_resolver #(
   logic        r2_err;
   logic [3:0]  r2_targets;
   logic        r2_has_owner;
+  logic        r2_owner_m;
   logic [1:0]  r2_owner;
   logic [3:0]  r2_others;
   logic        r2_owner_is_req;
@@ -248,6 +255,7 @@ module dir_resolver #(
     r2_err          <= d_err;
     r2_targets      <= d_targets;
     r2_has_owner    <= d_has_owner;
+    r2_owner_m      <= d_state_m;
     r2_owner        <= d_owner;
     r2_others       <= d_others;
     r2_owner_is_req <= d_owner_is_req;
@@ -304,6 +312,8 @@ module dir_resolver #(
   assign r2_to_fab       = n_to_fab;
   assign r2_snoop_op     = r2_op == OP_RD_OWN;
   assign r2_snoop_socket = lowest_socket(r2_targets[2:0]);
+  assign r2_snoop_state  = !(r2_has_owner && (r2_snoop_socket == r2_owner)) ? SNOOP_STATE_S
+                           : (r2_owner_m ? SNOOP_STATE_M : SNOOP_STATE_O);
 
   // R3 BUNDLE
   always_ff @(posedge clk) begin
@@ -329,7 +339,7 @@ module dir_resolver #(
     r3_rsp_now       <= n_final && (r2_err || n_cmp_own);
     r3_owe_rsp       <= n_final && (r2_err || n_cmp_own || n_is_wb);
     r3_err           <= r2_err && n_final;
-    r3_free_rr       <= (r2_initial && (r2_err || (r2_op == OP_WB_O_TO_I))) || (n_final && !r2_initial && r2_wait_wb);
+    r3_free_rr       <= r2_initial && (r2_err || (r2_op == OP_WB_O_TO_I));
     r3_free_wd       <= n_final && (r2_op == OP_WB_O_TO_I) && r2_err;
     r3_targets       <= r2_targets;
     r3_first_sent    <= r2_snoop_loaded;
@@ -337,6 +347,7 @@ module dir_resolver #(
     r3_snoop_op      <= r2_snoop_op;
     r3_owner         <= r2_owner;
     r3_owner_snooped <= r2_has_owner && r2_targets[r2_owner];
+    r3_owner_m       <= r2_owner_m;
     r3_errors        <= r2_valid ? (2'(r2_bad) + 2'(r2_err && n_final)) : 2'd0;
   end
 

@@ -59,6 +59,7 @@ module home_agent #(
   output logic         snp_req_valid,
   output logic [1:0]   snp_req_op,
   output logic [1:0]   snp_req_socket,
+  output logic [1:0]   snp_req_state,
   output logic [6:0]   snp_req_tag,
   output logic [39:0]  snp_req_addr,
   input  logic         snp_req_ready,
@@ -87,6 +88,7 @@ module home_agent #(
   localparam int CFG_DEPTH   = 4;
   localparam int ADDR_COPIES = (N_ENTRIES + 15) / 16;
   localparam int N           = N_ENTRIES;
+  localparam int ENTRY_BITS  = $clog2(N_ENTRIES);
 
   logic urst;
   logic rrst;
@@ -137,7 +139,7 @@ module home_agent #(
   logic                         bind_valid;
   logic [6:0]                   bind_entry;
   logic [5:0]                   bind_slot;
-  logic [1:0]                   rr_freed;
+  logic [2:0]                   rr_freed;
   logic [1:0]                   wd_freed;
 
   logic                         c3_valid;
@@ -172,6 +174,7 @@ module home_agent #(
   logic                         r2_snoop;
   logic                         r2_snoop_op;
   logic [1:0]                   r2_snoop_socket;
+  logic [1:0]                   r2_snoop_state;
   logic                         r2_snoop_loaded;
 
   logic                         r3_valid;
@@ -197,6 +200,7 @@ module home_agent #(
   logic                         r3_snoop_op;
   logic [1:0]                   r3_owner;
   logic                         r3_owner_snooped;
+  logic                         r3_owner_m;
   logic [1:0]                   r3_errors;
 
   logic [N-1:0]                 snoops_pending;
@@ -471,6 +475,7 @@ module home_agent #(
     .r2_snoop         (r2_snoop),
     .r2_snoop_op      (r2_snoop_op),
     .r2_snoop_socket  (r2_snoop_socket),
+    .r2_snoop_state   (r2_snoop_state),
     .r2_snoop_loaded  (r2_snoop_loaded),
     .r3_valid         (r3_valid),
     .r3_entry         (r3_entry),
@@ -495,6 +500,7 @@ module home_agent #(
     .r3_snoop_op      (r3_snoop_op),
     .r3_owner         (r3_owner),
     .r3_owner_snooped (r3_owner_snooped),
+    .r3_owner_m       (r3_owner_m),
     .r3_errors        (r3_errors)
   );
 
@@ -509,6 +515,7 @@ module home_agent #(
     .r2_snoop         (r2_snoop),
     .r2_snoop_op      (r2_snoop_op),
     .r2_snoop_socket  (r2_snoop_socket),
+    .r2_snoop_state   (r2_snoop_state),
     .r2_entry         (r2_entry),
     .r2_addr          (r2_addr),
     .r2_snoop_loaded  (r2_snoop_loaded),
@@ -521,11 +528,13 @@ module home_agent #(
     .r3_snoop_op      (r3_snoop_op),
     .r3_owner         (r3_owner),
     .r3_owner_snooped (r3_owner_snooped),
+    .r3_owner_m       (r3_owner_m),
     .entry_addr       (entry_addr),
     .entry_slot       (entry_slot),
     .snp_req_valid    (snp_req_valid_int),
     .snp_req_op       (snp_req_op),
     .snp_req_socket   (snp_req_socket),
+    .snp_req_state    (snp_req_state),
     .snp_req_tag      (snp_req_tag),
     .snp_req_addr     (snp_req_addr),
     .snp_req_ready    (snp_req_ready),
@@ -551,6 +560,24 @@ module home_agent #(
     .count_snoop      (count_snoop),
     .count_error      (count_snoop_error)
   );
+
+  // SLOT OF A MERGING READ
+  // After RspIWb from the owner the line comes from the writeback, so the read-return
+  // slot is freed at once. Holding it until the merge can deadlock above 64 entries.
+  logic       merge_free_rr;
+  logic [5:0] merge_rr_slot;
+
+  always_ff @(posedge uclk) begin
+    if (urst) begin
+      merge_free_rr <= 1'b0;
+    end else begin
+      merge_free_rr <= merge_valid;
+    end
+  end
+
+  always_ff @(posedge uclk) begin
+    merge_rr_slot <= entry_slot[ENTRY_BITS'(merge_entry)];
+  end
 
   // MEMORY COMMANDS
   mem_cmd u_mem_cmd (
@@ -636,6 +663,8 @@ module home_agent #(
     .r3_rr_slot     (r3_rr_slot),
     .r3_free_wd     (r3_valid && r3_free_wd),
     .r3_wd_slot     (r3_wd_slot),
+    .merge_free_rr  (merge_free_rr),
+    .merge_rr_slot  (merge_rr_slot),
     .rr_freed       (rr_freed),
     .wd_freed       (wd_freed),
     .wjob_valid     (wjob_valid),

@@ -11,6 +11,7 @@ module snoop_unit #(
   input  logic                        r2_snoop,
   input  logic                        r2_snoop_op,
   input  logic [1:0]                  r2_snoop_socket,
+  input  logic [1:0]                  r2_snoop_state,
   input  logic [6:0]                  r2_entry,
   input  logic [39:0]                 r2_addr,
   output logic                        r2_snoop_loaded,
@@ -24,6 +25,7 @@ module snoop_unit #(
   input  logic                        r3_snoop_op,
   input  logic [1:0]                  r3_owner,
   input  logic                        r3_owner_snooped,
+  input  logic                        r3_owner_m,
 
   input  logic [N_ENTRIES-1:0][39:0]  entry_addr,
   input  logic [N_ENTRIES-1:0][5:0]   entry_slot,
@@ -31,6 +33,7 @@ module snoop_unit #(
   output logic                        snp_req_valid,
   output logic [1:0]                  snp_req_op,
   output logic [1:0]                  snp_req_socket,
+  output logic [1:0]                  snp_req_state,
   output logic [6:0]                  snp_req_tag,
   output logic [39:0]                 snp_req_addr,
   input  logic                        snp_req_ready,
@@ -69,6 +72,10 @@ module snoop_unit #(
   localparam logic [2:0] RSP_FWD_O  = 3'd2;
   localparam logic [2:0] RSP_FWD_I  = 3'd3;
   localparam logic [2:0] RSP_I_WB   = 3'd4;
+
+  localparam logic [1:0] SNOOP_STATE_S = 2'd1;
+  localparam logic [1:0] SNOOP_STATE_M = 2'd2;
+  localparam logic [1:0] SNOOP_STATE_O = 2'd3;
 
   localparam logic [1:0] OUTCOME_REMOVED = 2'd0;
   localparam logic [1:0] OUTCOME_SHARER  = 2'd1;
@@ -120,6 +127,7 @@ module snoop_unit #(
   logic [N-1:0][7:0]  link_map;     // socket map at resolution
   logic [N-1:0]       snoop_inv;
   logic [N-1:0]       owner_snooped;
+  logic [N-1:0]       owner_m;      // owner recorded in M, else O
 
   logic [7:0]         r3_map;
 
@@ -141,6 +149,10 @@ module snoop_unit #(
   logic               pick_inv;
   logic [39:0]        pick_addr;
   logic [1:0]         pick_socket;
+  logic [1:0]         pick_owner;
+  logic               pick_owner_snooped;
+  logic               pick_owner_m;
+  logic [1:0]         pick_state;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -153,13 +165,21 @@ module snoop_unit #(
     pick_map     = '0;
     pick_inv     = 1'b0;
     pick_addr    = '0;
+    pick_owner   = '0;
+    pick_owner_snooped = 1'b0;
+    pick_owner_m = 1'b0;
     for (int i = 0; i < N; i++) begin
       pick_to_send = pick_to_send | (to_send[i] & {4{pick_onehot[i]}});
       pick_map     = pick_map | (link_map[i] & {8{pick_onehot[i]}});
       pick_inv     = pick_inv | (snoop_inv[i] & pick_onehot[i]);
       pick_addr    = pick_addr | (entry_addr[i] & {40{pick_onehot[i]}});
+      pick_owner   = pick_owner | (snoop_owner[i] & {2{pick_onehot[i]}});
+      pick_owner_snooped = pick_owner_snooped | (owner_snooped[i] & pick_onehot[i]);
+      pick_owner_m = pick_owner_m | (owner_m[i] & pick_onehot[i]);
     end
     pick_socket = lowest_socket(pick_to_send[2:0]);
+    pick_state  = !(pick_owner_snooped && (pick_socket == pick_owner)) ? SNOOP_STATE_S
+                  : (pick_owner_m ? SNOOP_STATE_M : SNOOP_STATE_O);
   end
 
   // SNOOP REQUEST REGISTER
@@ -209,14 +229,17 @@ module snoop_unit #(
     end
   end
 
-  // snoop opcode is reset, so the port is known while idle
+  // snoop opcode and state are reset, so the port is known while idle
   always_ff @(posedge clk) begin
     if (rst) begin
-      snp_req_op <= '0;
+      snp_req_op    <= '0;
+      snp_req_state <= '0;
     end else if (r2_snoop_loaded) begin
-      snp_req_op <= {1'b0, r2_snoop_op};
+      snp_req_op    <= {1'b0, r2_snoop_op};
+      snp_req_state <= r2_snoop_state;
     end else if (pick_send) begin
-      snp_req_op <= {1'b0, pick_inv};
+      snp_req_op    <= {1'b0, pick_inv};
+      snp_req_state <= pick_state;
     end
   end
 
@@ -432,6 +455,7 @@ module snoop_unit #(
           snoop_inv[i]     <= r3_snoop_op;
           snoop_owner[i]         <= r3_owner;
           owner_snooped[i] <= r3_owner_snooped;
+          owner_m[i]       <= r3_owner_m;
           snoop_outcome[i] <= OUTCOME_REMOVED;
           snoop_dirty[i]   <= 1'b0;
         end

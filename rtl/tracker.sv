@@ -24,7 +24,7 @@ module tracker #(
   input  logic [6:0]                     bind_entry,
   input  logic [5:0]                     bind_slot,
 
-  input  logic [1:0]                     rr_freed,
+  input  logic [2:0]                     rr_freed,
 
   output logic                           c3_valid,
   output logic                           c3_write,

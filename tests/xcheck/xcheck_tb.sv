@@ -56,6 +56,7 @@ module xcheck_tb;
   logic         snp_req_valid;
   logic [1:0]   snp_req_op;
   logic [1:0]   snp_req_socket;
+  logic [1:0]   snp_req_state;
   logic [6:0]   snp_req_tag;
   logic [39:0]  snp_req_addr;
   logic         snp_req_ready = 1'b1;
@@ -247,6 +248,7 @@ module xcheck_tb;
       `EXPECT_KNOWN(mc_rdat_ready)
       `EXPECT_KNOWN(snp_req_valid)
       `EXPECT_KNOWN(snp_req_op)
+      `EXPECT_KNOWN(snp_req_state)
       `EXPECT_KNOWN(snp_rsp_ready)
       `EXPECT_KNOWN(scan_out)
       `EXPECT_KNOWN_WHEN(fab_rsp_valid, {fab_rsp_socket, fab_rsp_agent, fab_rsp_txn, fab_rsp_cfg_data})
