@@ -17,7 +17,8 @@ Conventions
 - Every link except the ring is valid/ready. A transfer happens on a
   rising edge of uclk at which valid and ready are both 1.
 - The block's own ready outputs are registered. A ready of 1 means the
-  block can take one more transfer in that cycle.
+  block can take one more transfer in that cycle. The two request
+  readies promise more, as stated under Encodings.
 - Once the block raises an output valid, it keeps valid and every field
   of that link stable until the transfer happens. Senders into the block
   must do the same.
@@ -99,6 +100,7 @@ mc_rdat_ready          out  1      south   room for a read return beat
 snp_req_valid          out  1      north   snoop valid
 snp_req_op             out  2      north   0 SnpShared, 1 SnpInv
 snp_req_socket         out  2      north   target, as link socket ID
+snp_req_state          out  2      north   target's recorded state: 1 S, 2 M, 3 O
 snp_req_tag            out  7      north   entry index
 snp_req_addr           out  40     north   line address
 snp_req_ready          in   1      north   link takes the snoop
@@ -138,8 +140,16 @@ others  unknown    rd      no entry, answered with Err in order with the
                            config packets, counted in ERRORS, not in READS
 ======  =========  ======  ==================================================
 
-A request transfers when ``fab_req_valid`` is 1 and the ready of its
-class is 1. A sender presents a request only of a class whose ready is 1.
+A request of a class transfers at a rising uclk edge at which
+``fab_req_valid`` is 1 and the ready of that class is 1 in this cycle or
+was 1 in the previous cycle. A ready of 1 in cycle n is thus a promise
+that the block takes a request of that class in cycle n+1 as well, even
+if a request transfers in cycle n. A sender presents a request only of a
+class whose ready is 1 now or was 1 in the previous cycle, so every
+request transfers in the cycle in which it is presented. A sender that
+registers its request can therefore choose the class from the previous
+cycle's readies, and a read never stands on the shared wires in front of
+a writeback. The promise does not hold across a uclk reset.
 
 Responses on ``fab_rsp_op``:
 
@@ -167,6 +177,12 @@ code  name     meaning
 
 RspFwdO and RspFwdI carry two beats, the others one beat with
 ``snp_rsp_beat`` 0.
+
+``snp_req_state`` gives the target's state in the directory from which
+the snoop was resolved: 2 (M) or 3 (O) for the recorded owner, 1 (S)
+for every other holder, the sharers of O included. A socket uses it to
+tell a snoop that was resolved after its own read was granted from one
+that comes ahead of that read (see Requester rules).
 
 Directory entry
 ---------------
@@ -287,11 +303,18 @@ ports and buffers.
   behind the first.
 - A request that meets a head retiring in the same cycle becomes head
   itself.
+- A request that links behind a tail in one cycle becomes head when that
+  tail retires in the next cycle. The follower is found from the link
+  written at allocation, not from the tail flags, which lag by a cycle.
 - An entry retires once its data has gone to the requester, its memory
   write command and write data have been sent, every snoop has been
   answered, and its completion has been sent.
 - A waiting writeback of the snooped owner is taken by the merge even if
   other requests stand between it and the head.
+- Only a writeback that the owner announced with RspIWb is merged. A
+  writeback that the owner sends after answering RspFwdO (it kept the
+  line in O) runs as its own transaction behind the snooping entry. It
+  reads O{A; V} as written and leaves S{V}.
 
 Order between chains is free: completions, memory commands and snoops of
 different lines can leave in any order. Within a line, memory commands
@@ -311,13 +334,22 @@ The block relies on these rules, and the testbench's agents keep them.
   after its request.
 - A socket answers a snoop for a line whose writeback it has sent with
   RspIWb, and sends no further writeback of that line until CmpWb.
+- Lines and completions on ``fab_rdat_`` and ``fab_rsp_`` are not
+  ordered with snoops on ``snp_``. A snoop can reach a socket before a
+  line or completion that the block transferred to that socket earlier.
+- A socket that receives a snoop while its own read of the line is
+  outstanding holds its answer until that read's line or CmpOwn has
+  arrived, if ``snp_req_state`` is M and the read is RdOwn. The block
+  has then granted the line, and the snoop belongs to a later request.
+  In every other case the socket answers at once from its present
+  state, because the snoop may belong to a request ahead of its own
+  read, and holding it could deadlock. With RdShared outstanding, it
+  answers SnpInv with RspI and uses the arriving line once without
+  caching it.
 - A caching agent sends no writeback of a line while its own read of
   that line is outstanding.
-- The fabric and the link deliver a snoop to a socket only after every
-  ``fab_rdat_`` and ``fab_rsp_`` message that the block transferred to
-  that socket for the same line before the snoop. The block retires an
-  entry only after its completion has transferred, so the next snoop of
-  the line cannot overtake it inside the block.
+- The block retires an entry only after its completion has
+  transferred, so a snoop of a later request is never sent before it.
 - The memory controller takes commands while its read returns wait for
   ``mc_rdat_ready``.
 
@@ -327,10 +359,11 @@ Flow control and resources
 ================  ==============================================================
 ready             is 1 when
 ================  ==============================================================
-fab_req_ready_rd  fewer than N_ENTRIES - WB_RESERVE entries hold reads, at
-                  least one entry is free (both counting requests already
-                  in the pipeline), and the config response queue has room
-fab_req_ready_wb  at least one entry is free, counting the pipeline
+fab_req_ready_rd  two of the N_ENTRIES - WB_RESERVE read places are free,
+                  two entries are free (both counting requests already in
+                  the pipeline), and the config response queue has two
+                  places free
+fab_req_ready_wb  two entries are free, counting the pipeline
 fab_wdat_ready    a write-data slot is free, or beat 1 of the current line
                   is due
 mc_rdat_ready     a read-return slot is free, or beat 1 is due
@@ -346,10 +379,13 @@ snp_rsp_ready     the response input register has room
 - A read is sent to memory only while a read-return slot is reserved
   for it, so a read return always finds a slot.
 - A read-return slot is taken by beat 0 of a read return and freed when
-  the line has left (to the requester and, for a rewrite, to memory), or
+  the line has left (to the requester and, for a rewrite, to memory),
   after the directory is resolved when the data is not needed (WbOtoI,
-  errors). For CmpOwn the line read from memory is the data of the
-  directory write, so its slot is freed once that write's data has gone.
+  errors), or when the recorded owner answers RspIWb, because the data
+  then comes from the writeback. Freeing it at RspIWb keeps the
+  writebacks moving when more entries can read than there are slots.
+  For CmpOwn the line read from memory is the data of the directory
+  write, so its slot is freed once that write's data has gone.
 - A write-data slot is taken by beat 0 on ``fab_wdat_`` and freed when
   its line has gone to memory, or when the writeback ended in Err.
 - Each ready output can be 0 for any number of cycles. Each ready input

@@ -135,6 +135,10 @@ C1 is the critical cycle. It carries these measures:
   in the registered state.
 - A hit on a head that retires in the same cycle counts as a miss, and the
   request becomes head itself.
+- Retirement activates the follower through the link that C1 writes into
+  the entry, not through the tail flags. A request that links in cycle n
+  therefore becomes head when its predecessor retires in cycle n+1,
+  although the tail flags show the new entry only from n+2.
 
 R3 has fixed priority at the ``mc_cmd`` output register. R2 sets a
 registered flag for the next cycle, and a C3 read that loses waits in a
