@@ -68,7 +68,7 @@
       "+test=full",
       "+test=ring",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=2 +sender=registered",
       "+test=workload",
       "+test=readsonly",
       "+test=wbotoi"
