@@ -83,6 +83,20 @@ Every output comes straight from a register and every input goes
 straight to one, except the readies and valids that the synchronized
 reset also clears.
 
+Fabric stop and sockets
+-----------------------
+
+- The fabric stop may register its requests. It may present a request
+  of a class whose ready was 1 in the previous cycle, and the block
+  takes it in the cycle it is presented, even if that class's ready has
+  fallen meanwhile.
+- Lines and completions on ``fab_rdat_`` and ``fab_rsp_`` need no
+  ordering against snoops on ``snp_``. The caching agents must instead
+  use ``snp_req_state``: a socket with an outstanding RdOwn holds a
+  snoop marked M until its line or CmpOwn has arrived, and answers every
+  other snoop at once. The other requester rules are listed in
+  :doc:`interface`.
+
 Power
 -----
 
