@@ -8,7 +8,6 @@ const
   RR_SLOTS : 1;
   WD_SLOTS : 1;
   MUTANT : 0;               -- 0 is the design, others are the checks of the checks
-  DOWN_DEPTH : 3;
 
 type
   Socket : 0..SOCKETS-1;
@@ -25,7 +24,7 @@ type
   ReqOp : enum { RdShared, RdOwn, WbMtoI, WbOtoI };
   SnpOp : enum { SnpShared, SnpInv };
   RspOp : enum { RspI, RspS, RspFwdO, RspFwdI, RspIWb };
-  DownKind : enum { DownRdat, DownCmpOwn, DownCmpWb, DownSnoop };
+  CmpKind : enum { CmpRdat, CmpOwn, CmpWb };
   Phase : enum { Waiting, Reading, Snooping, Writing };
 
   -- SOCKETS
@@ -35,19 +34,23 @@ type
     busy : boolean;         -- own request outstanding
     op : ReqOp;
     sent : boolean;         -- read still in the fabric
+    once : boolean;         -- invalidated while RdShared was outstanding, the line is not cached
   end;
 
-  -- HOME TO SOCKET, one ordered path per socket and line
-  DownMsg : record
-    kind : DownKind;
+  -- HOME TO SOCKET
+  -- One request per socket and line is outstanding and only the head snoops, so each
+  -- path holds at most one message. The two paths are separate networks.
+  Completion : record
+    valid : boolean;
+    kind : CmpKind;
     state : CacheState;
     fresh : boolean;
-    snoop : SnpOp;
-    tag : Entry;
   end;
-  DownQueue : record
-    count : 0..DOWN_DEPTH;
-    item : array [0..DOWN_DEPTH-1] of DownMsg;
+  Snoop : record
+    valid : boolean;
+    op : SnpOp;
+    recorded : CacheState;  -- target's state in the directory the snoop was resolved from
+    tag : Entry;
   end;
 
   -- SOCKET TO HOME
@@ -104,7 +107,8 @@ type
 
 var
   sock : array [Socket] of array [Line] of LineView;
-  down : array [Socket] of array [Line] of DownQueue;
+  cmp : array [Socket] of array [Line] of Completion;
+  snp : array [Socket] of array [Line] of Snoop;
   wb_count : 0..SOCKETS*LINES;
   wb_queue : array [0..SOCKETS*LINES-1] of WbReq;
   wdat_count : 0..SOCKETS*LINES;
@@ -195,6 +199,14 @@ begin
   return IsI(c) | IsS(c) | IsM(c) | IsO(c);
 end;
 
+-- state of socket s as the directory records it, S for every holder that is not the owner
+function Recorded(c : DirCode; s : DirSocket) : CacheState;
+begin
+  if IsM(c) & Owner(c) = s then return CacheM; end;
+  if IsO(c) & Owner(c) = s then return CacheO; end;
+  return CacheS;
+end;
+
 -- QUEUES
 
 function IsHead(e : Entry) : boolean;
@@ -203,44 +215,26 @@ begin
          & chain[entry[e].line].at[0] = e;
 end;
 
-procedure PushDown(s : Socket; l : Line; m : DownMsg);
+procedure SendCompletion(s : Socket; l : Line; k : CmpKind; st : CacheState; f : boolean);
 begin
-  assert down[s][l].count < DOWN_DEPTH "socket path overflow";
-  down[s][l].item[down[s][l].count] := m;
-  down[s][l].count := down[s][l].count + 1;
-end;
-
-procedure PopDown(s : Socket; l : Line; i : 0..DOWN_DEPTH-1);
-begin
-  for k : 0..DOWN_DEPTH-2 do
-    if k >= i & k + 1 < down[s][l].count then
-      down[s][l].item[k] := down[s][l].item[k + 1];
-    end;
+  assert !cmp[s][l].valid "second completion to one socket and line";
+  undefine cmp[s][l];
+  cmp[s][l].valid := true;
+  cmp[s][l].kind := k;
+  if k = CmpRdat then
+    assert f "read returned stale data";
+    cmp[s][l].state := st;
+    cmp[s][l].fresh := f;
   end;
-  down[s][l].count := down[s][l].count - 1;
-  undefine down[s][l].item[down[s][l].count];
 end;
 
-procedure SendCompletion(s : Socket; l : Line; k : DownKind; st : CacheState; f : boolean);
-var m : DownMsg;
+procedure SendSnoop(s : Socket; l : Line; op : SnpOp; st : CacheState; e : Entry);
 begin
-  undefine m;
-  m.kind := k;
-  if k = DownRdat then
-    m.state := st;
-    m.fresh := f;
-  end;
-  PushDown(s, l, m);
-end;
-
-procedure SendSnoop(s : Socket; l : Line; op : SnpOp; e : Entry);
-var m : DownMsg;
-begin
-  undefine m;
-  m.kind := DownSnoop;
-  m.snoop := op;
-  m.tag := e;
-  PushDown(s, l, m);
+  assert !snp[s][l].valid "second snoop to one socket and line";
+  snp[s][l].valid := true;
+  snp[s][l].op := op;
+  snp[s][l].recorded := st;
+  snp[s][l].tag := e;
 end;
 
 -- the controller keeps same-line order, so a command takes effect when it is issued
@@ -382,10 +376,8 @@ begin
   mem[l].fresh := false;
   for s : Socket do
     if s != writer & sock[s][l].cache != CacheI then sock[s][l].fresh := false; end;
-    for k : 0..DOWN_DEPTH-1 do
-      if k < down[s][l].count then
-        if down[s][l].item[k].kind = DownRdat then down[s][l].item[k].fresh := false; end;
-      end;
+    if cmp[s][l].valid then
+      if cmp[s][l].kind = CmpRdat then cmp[s][l].fresh := false; end;
     end;
   end;
   for k : 0..SOCKETS*LINES-1 do
@@ -415,7 +407,8 @@ end;
 startstate
 begin
   undefine sock;
-  undefine down;
+  undefine cmp;
+  undefine snp;
   undefine wb_queue;
   undefine wdat_queue;
   undefine entry;
@@ -427,7 +420,9 @@ begin
     for l : Line do
       sock[s][l].cache := CacheI;
       sock[s][l].busy := false;
-      down[s][l].count := 0;
+      sock[s][l].once := false;
+      cmp[s][l].valid := false;
+      snp[s][l].valid := false;
     end;
   end;
   wb_count := 0;
@@ -533,42 +528,37 @@ end;
 
 -- SOCKET RECEIVES
 
--- the first message on the path, or with MUTANT 1 the first snoop even if a completion is ahead of it
-function Deliverable(s : Socket; l : Line; i : 0..DOWN_DEPTH-1) : boolean;
-begin
-  if i >= down[s][l].count then return false; end;
-  if i = 0 then return true; end;
-  if MUTANT != 1 then return false; end;
-  return down[s][l].item[i].kind = DownSnoop
-         & forall k : 0..DOWN_DEPTH-1 do k >= i | down[s][l].item[k].kind != DownSnoop end;
-end;
-
-ruleset s : Socket; l : Line; i : 0..DOWN_DEPTH-1 do
+ruleset s : Socket; l : Line do
 
   rule "socket takes a completion"
-    Deliverable(s, l, i) & down[s][l].item[i].kind != DownSnoop
+    cmp[s][l].valid
   ==>
-  var m : DownMsg;
+  var m : Completion;
   begin
-    m := down[s][l].item[i];
-    PopDown(s, l, i);
+    m := cmp[s][l];
+    undefine cmp[s][l];
+    cmp[s][l].valid := false;
     alias v : sock[s][l] do
       if !v.busy then error "completion without a request"; end;
       switch m.kind
-        case DownRdat:
+        case CmpRdat:
           if !((v.op = RdShared & m.state = CacheS) | (v.op = RdOwn & m.state = CacheM)) then
             error "read data does not match the request";
           end;
-          assert m.fresh "read returned stale data";
-          v.cache := m.state;
-          v.fresh := true;
-        case DownCmpOwn:
+          if v.once then
+            cover "line used once after SnpInv" true;
+          else
+            v.cache := m.state;
+            v.fresh := m.fresh;
+          end;
+        case CmpOwn:
           if v.op != RdOwn | v.cache != CacheO then error "CmpOwn to a socket that is not the owner"; end;
           v.cache := CacheM;
-        case DownCmpWb:
+        case CmpWb:
           if v.op != WbMtoI & v.op != WbOtoI then error "CmpWb without a writeback"; end;
       end;
       v.busy := false;
+      v.once := false;
       undefine v.op;
       undefine v.sent;
     end;
@@ -576,18 +566,29 @@ ruleset s : Socket; l : Line; i : 0..DOWN_DEPTH-1 do
 
 end;
 
-ruleset s : Socket; l : Line; i : 0..DOWN_DEPTH-1; keep : boolean do
+-- A snoop that names the socket as M owner while its RdOwn is outstanding was resolved
+-- after that read, so it waits for the line or CmpOwn. MUTANT 1 answers it at once.
+function Held(s : Socket; l : Line) : boolean;
+begin
+  return MUTANT != 1 & snp[s][l].recorded = CacheM & sock[s][l].busy & sock[s][l].op = RdOwn;
+end;
+
+ruleset s : Socket; l : Line; keep : boolean do
 
   rule "socket answers a snoop"
-    Deliverable(s, l, i) & down[s][l].item[i].kind = DownSnoop
-    & (keep -> (down[s][l].item[i].snoop = SnpShared & sock[s][l].cache != CacheI))
+    snp[s][l].valid & !Held(s, l)
+    & (keep -> (snp[s][l].op = SnpShared & sock[s][l].cache != CacheI))
   ==>
-  var m : DownMsg; op : RspOp; f : boolean;
+  var m : Snoop; op : RspOp; f : boolean;
   begin
-    m := down[s][l].item[i];
-    PopDown(s, l, i);
+    m := snp[s][l];
+    undefine snp[s][l];
+    snp[s][l].valid := false;
     undefine f;
     alias v : sock[s][l] do
+      if v.busy & v.op = RdShared & m.op = SnpInv & MUTANT != 9 then
+        v.once := true;
+      end;
       switch v.cache
         case CacheM, CacheO:
           if keep then op := RspFwdO; v.cache := CacheO; else op := RspFwdI; end;
@@ -678,7 +679,7 @@ ruleset e : Entry do
     assert mem[l].dir = CodeM(s) "WbMtoI from a socket that is not the M owner";
     IssueMem(l, e, true, 0, WdFresh(s, l));
     ReleaseWd(s, l);
-    SendCompletion(s, l, DownCmpWb, CacheI, false);
+    SendCompletion(s, l, CmpWb, CacheI, false);
     Retire(e);
   end;
 
@@ -689,9 +690,10 @@ ruleset e : Entry do
   begin
     l := entry[e].line;
     s := entry[e].req;
+    cover "WbOtoI leaves sharers" Sharers(entry[e].found) != 0;
     IssueMem(l, e, true, CodeS(Sharers(entry[e].found)), WdFresh(s, l));
     ReleaseWd(s, l);
-    SendCompletion(s, l, DownCmpWb, CacheI, false);
+    SendCompletion(s, l, CmpWb, CacheI, false);
     Retire(e);
   end;
 
@@ -755,7 +757,7 @@ begin
   for t : Socket do
     if Has(targets, t) then
       entry[e].pend[t] := true;
-      SendSnoop(t, l, op, e);
+      SendSnoop(t, l, op, Recorded(c, t), e);
     end;
   end;
 end;
@@ -788,6 +790,17 @@ begin
   return Answered(e, RspIWb);
 end;
 
+-- MUTANT 8 also merges a waiting writeback of an owner that answered RspFwdO
+function Merges(e : Entry) : boolean;
+var a : DirSocket;
+begin
+  if Merged(e) then return true; end;
+  if MUTANT != 8 | !Answered(e, RspFwdO) then return false; end;
+  a := Owner(entry[e].found);
+  if a >= SOCKETS then return false; end;
+  return WaitingWb(a, entry[e].line) & HasWd(a, entry[e].line);
+end;
+
 ruleset e : Entry do
 
   rule "head completes"
@@ -805,12 +818,12 @@ ruleset e : Entry do
     upgrade := entry[e].op = RdOwn & IsO(c) & Owner(c) = r;
     assert IsHead(e) "a transaction that is not the head";
 
-    if Merged(e) then
+    if Merges(e) then
       a := Owner(c);
       f := WdFresh(a, l);
       IssueMem(l, e, true, n, f);
       ReleaseWd(a, l);
-      SendCompletion(a, l, DownCmpWb, CacheI, false);
+      SendCompletion(a, l, CmpWb, CacheI, false);
       RetireWaitingWb(a, l);
     else
       f := rr[entry[e].rr].fresh;
@@ -820,11 +833,11 @@ ruleset e : Entry do
     end;
 
     if upgrade then
-      SendCompletion(r, l, DownCmpOwn, CacheI, false);
+      SendCompletion(r, l, CmpOwn, CacheI, false);
     elsif entry[e].op = RdOwn then
-      SendCompletion(r, l, DownRdat, CacheM, f);
+      SendCompletion(r, l, CmpRdat, CacheM, f);
     else
-      SendCompletion(r, l, DownRdat, CacheS, f);
+      SendCompletion(r, l, CmpRdat, CacheS, f);
     end;
     ReleaseRr(e);
     Retire(e);
@@ -839,7 +852,7 @@ begin
   return wb_count = 0 & wdat_count = 0 & ret_count = 0
     & (forall e : Entry do !entry[e].valid end)
     & (forall s : Socket do forall l : Line do
-         !sock[s][l].busy & down[s][l].count = 0 end end);
+         !sock[s][l].busy & !cmp[s][l].valid & !snp[s][l].valid end end);
 end;
 
 invariant "one owner"
@@ -854,6 +867,30 @@ invariant "caches hold the latest data"
     sock[s][l].cache = CacheI | sock[s][l].fresh
   end end;
 
+-- the recorded owner may have given the line up only to the head that snooped it
+function OwnerHolds(l : Line) : boolean;
+var c : DirCode; a : DirSocket;
+begin
+  c := mem[l].dir;
+  if !(IsM(c) | IsO(c)) then return true; end;
+  a := Owner(c);
+  if a >= SOCKETS then return false; end;
+  if sock[a][l].cache = CacheM | sock[a][l].cache = CacheO then return true; end;
+  if sock[a][l].busy & (sock[a][l].op = WbMtoI | sock[a][l].op = WbOtoI) then return true; end;
+  if cmp[a][l].valid then
+    if cmp[a][l].kind = CmpOwn | (cmp[a][l].kind = CmpRdat & cmp[a][l].state = CacheM) then
+      return true;
+    end;
+  end;
+  return exists e : Entry do
+    entry[e].valid & entry[e].line = l & entry[e].phase = Snooping & entry[e].found = c
+    & !entry[e].pend[a]
+  end;
+end;
+
+invariant "recorded owner holds the line"
+  forall l : Line do OwnerHolds(l) end;
+
 invariant "directory agrees after quiescence"
   Quiet() ->
   forall l : Line do
@@ -867,6 +904,18 @@ invariant "directory agrees after quiescence"
         & ((IsO(mem[l].dir) & Owner(mem[l].dir) = s) -> sock[s][l].cache = CacheO)
       end
   end;
+
+cover "snoop waits for the line it overtook"
+  exists s : Socket do exists l : Line do
+    snp[s][l].valid & Held(s, l) & cmp[s][l].valid
+  end end;
+
+cover "WbOtoI waits behind the reader its owner answered RspFwdO"
+  exists e : Entry do exists w : Entry do
+    entry[e].valid & entry[w].valid & entry[e].line = entry[w].line
+    & entry[e].phase = Snooping & Answered(e, RspFwdO)
+    & entry[w].op = WbOtoI & entry[w].req = Owner(entry[e].found)
+  end end;
 
 liveness "tracker drains"
   forall e : Entry do !entry[e].valid end;

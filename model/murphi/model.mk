@@ -22,8 +22,9 @@ pipeline_SED :=
 # Each must fail. The number selects a fault in the model, the run names the configuration.
 MODEL_MUTANTS := \
   messages_one_line:1 messages_two_lines:2 messages_one_line:3 messages_one_line:4 \
-  messages_one_line:5 messages_one_line:6 messages_one_line:7 \
-  pipeline:1 pipeline:2 pipeline:3 pipeline:4 pipeline:5
+  messages_one_line:5 messages_one_line:6 messages_one_line:7 messages_one_line:8 \
+  messages_one_line:9 \
+  pipeline:1 pipeline:2 pipeline:3 pipeline:4 pipeline:5 pipeline:6
 
 .PHONY: model model-mutants model-tool
 .PRECIOUS: $(MODEL_BUILD)/%.m
@@ -42,14 +43,15 @@ $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.m
 	$(RUMUR) --threads $(MODEL_THREADS) --output $@.c $<
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $@.c -lpthread
 
-# The verifier exits non-zero on an error, a failed invariant, a deadlock or a failed progress property.
+# The verifier exits non-zero on an error, a failed invariant, a deadlock, a failed progress
+# property or a cover that was never hit.
 model: $(addprefix $(MODEL_BUILD)/,$(MODEL_RUNS))
 	@for run in $(MODEL_RUNS); do \
 	  echo "model: $$run"; \
 	  $(MODEL_BUILD)/$$run > $(MODEL_BUILD)/$$run.log 2>&1; status=$$?; \
 	  grep -A2 "^State Space Explored" $(MODEL_BUILD)/$$run.log | tail -1; \
 	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$$run.log; then \
-	    grep -A3 "error trace for" $(MODEL_BUILD)/$$run.log; \
+	    grep -A3 -e "error trace for" -e "not hit" $(MODEL_BUILD)/$$run.log; \
 	    echo "model: $$run failed, see $(MODEL_BUILD)/$$run.log" >&2; exit 1; \
 	  fi; \
 	done
@@ -70,5 +72,8 @@ model-mutants: model-tool
 	  if $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; then \
 	    echo "model: $$name passed but must fail" >&2; exit 1; \
 	  fi; \
+	  grep -q "error trace for" $(MODEL_BUILD)/$$name.log || \
+	    { echo "model: $$name fails only by a cover that was not hit" >&2; exit 1; }; \
 	  echo "model: $$name fails as it must: $$(grep -A2 'error trace for' $(MODEL_BUILD)/$$name.log | tail -1 | sed 's/^\t*//')"; \
+	  grep -A2 "^State Space Explored" $(MODEL_BUILD)/$$name.log | tail -1; \
 	done

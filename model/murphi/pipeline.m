@@ -141,7 +141,12 @@ ruleset arrive : boolean; line : Line; cmd_ready : boolean; ret : EntryOrNone;
       assert !m.hold.valid | m.hold.entry != retire "retire with a read in the holding register";
       assert !m.c3.valid | m.c3.entry != retire "retire with a command in C3";
       l := m.entry[retire].line;
-      if m.entry[retire].has_next then
+      cover "head retires the cycle after its follower linked"
+        m.bypass.valid & m.bypass.linked & m.bypass.prev = retire;
+
+      -- The follower comes from the next pointer. The CAM tail flag still shows a
+      -- follower linked in the cycle before as missing, and MUTANT 6 trusts it.
+      if m.entry[retire].has_next & (MUTANT != 6 | !m.entry[retire].tail) then
         n.entry[m.entry[retire].next].head := true;
       end;
       for k : Entry do
