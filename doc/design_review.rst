@@ -139,3 +139,74 @@ The same review checked these points and found them sound:
   1.15 ns available after uncertainty and clock-to-q.
 - Every port registered against its budget.
 - The feed-through's 2-cycle latency across the block.
+
+Second review
+-------------
+
+A second review of the plan, made after the first full pass, worked five
+more cases through it. Three held for the design as built and were fixed.
+Two had been handled already, and now have tests of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - A snoop overtakes the grant it depends on. Socket 1's RdOwn line
+       leaves as M{1} and is delayed in the fabric. Socket 2's RdShared
+       then sends SnpShared over the separate link, socket 1 has no copy
+       and answers RspI, the directory becomes S{2}, and socket 1 later
+       installs M. The plan relied on the fabric delivering lines ahead
+       of later snoops, which separate networks do not give.
+     - high
+     - Fixed. Each snoop carries the target's recorded state
+       (``snp_req_state``). A socket with RdOwn outstanding holds a snoop
+       marked M until its line arrives, and answers every other snoop at
+       once. The delivery-order assumption is withdrawn.
+     - ``+test=ostate`` case 1 with a long fabric delay (fails with
+       ``+socket_rule=old``), random runs with 0 to 40 cycles of delay,
+       message model mutant 1.
+   * - 12
+     - Merging a writeback that the owner sends after RspFwdO records
+       O{A; B} although A has left, and later requests wait on A.
+     - high
+     - Already handled. Only a writeback announced by RspIWb is merged.
+       A later WbOtoI runs as its own transaction, reads O{A; B} and
+       leaves S{B}. The rule is now stated in the interface page.
+     - ``+test=ostate`` case 2, with the RspIWb variant. Message model
+       mutant 8.
+   * - 13
+     - A request that links behind a head in cycle n is never woken if
+       the head retires in cycle n+1, because the tail flags show the new
+       entry only from n+2.
+     - high
+     - Already handled. Retirement finds the follower through the link
+       written at allocation, not through the tail flags.
+     - ``+test=chains`` case 3, sweeping the request over 17 cycles
+       around the head's retirement. Pipeline model mutant 6.
+   * - 14
+     - A sender that registers its request must pick the class from the
+       previous cycle's ready. A read loaded as the last read place goes
+       then stands on the shared wires with ready 0, and the writeback
+       that a read in the table waits for cannot pass.
+     - high
+     - Fixed. A ready of 1 promises that the block takes that class in
+       the next cycle too. The readies need room for two, and the block
+       also accepts on the previous cycle's ready.
+     - ``+test=full`` case 4 with the registered sender, which also runs
+       in ``+test=random +seed=2``.
+   * - 15
+     - Above 64 entries, reads hold all 64 read-return slots while they
+       wait for writebacks after RspIWb. The reserved entries hold
+       WbOtoIs that need a slot to read memory, and the writebacks find
+       no entry. Nothing moves.
+     - medium (the chosen 48 entries cannot reach it)
+     - Fixed. The slot is freed when the owner answers RspIWb, because
+       the line then comes from the writeback.
+     - ``make deep-table`` (80 entries, ``+test=deep``), message model
+       mutant 2.
