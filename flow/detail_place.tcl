@@ -10,6 +10,28 @@ check_constraints
 # driver and load see one cell and the port paths start and end alike.
 buffer_ports -inputs -outputs
 
+# Repair may otherwise hang logic straight on a port when it rewrites a path
+# (fab_rsp_ready lost its buffer so), so every net between a pin and its own
+# buffer is held out of repair.
+set held_port_nets 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr held_port_nets
+}
+puts "port nets held out of repair: $held_port_nets"
+
 # ELECTRICAL REPAIR
 # The fanout bound also gives scan_en and the resets their buffer trees.
 set_max_fanout $max_fanout [current_design]
