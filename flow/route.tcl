@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# The tree is built, so the SDC propagates the clocks and puts the port
+# budgets at the registers' mean arrival.
+set ::clock_tree_built 1
 load_stage 6_cts
 set block [ord::get_db_block]
 

@@ -74,7 +74,7 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew     35                   ;# ps, leaves room under the 30 ps port-skew bar around the mean
 set clock_sink_slew    60                   ;# ps at SS, so that TT stays under the 60 ps bar
 set trunk_rule         clock_trunk
-set hold_margin        35                   ;# ps; sign-off's extraction read hold about 20 ps worse than the flow's
+set hold_margin        15                   ;# ps; left for the chip's own hold and the extraction's spread
 
 # GLOBAL ROUTE
 set signal_layers     M2-M7

@@ -8,6 +8,7 @@ set views_dir [file normalize $::env(VIEWS_DIR)]
 file mkdir $views_dir
 set ::corners [list $view_corner]
 set ::views_without_drivers 1
+set ::clock_tree_built 1
 
 read_libraries
 read_db [file join $results_dir 8_eco.odb]
