@@ -28,7 +28,7 @@ west          1,024  ``fab_`` (data ports lowest), ``ring_in_`` at the north
 east          321    ``ring_out_`` at the height of ``ring_in_``, M4 and M6
 south         588    ``mc_rdat_`` and ``mc_wdat_`` under the macro row,
                      ``mc_cmd_``, ``uclk``, ``urst_n`` east of it, M5 and M7
-north         361    ``snp_``, ``scan_``, on M5 and M7
+north         363    ``snp_``, ``scan_``, on M5 and M7
 ============  =====  =======================================================
 
 The pin order along each edge is written by ``flow/floorplan.tcl`` and
@@ -56,12 +56,12 @@ Clocks and resets
 =====  ==========  ==========  ==========  =================================
 clock  SS          TT          FF          port registers from the mean, SS
 =====  ==========  ==========  ==========  =================================
-uclk   244 ps      182 ps      147 ps      within 10.7 ps
-rclk   211 ps      159 ps      130 ps      within 5.8 ps
+uclk   255 ps      190 ps      153 ps      within 14.1 ps
+rclk   187 ps      141 ps      116 ps      within 5.9 ps
 =====  ==========  ==========  ==========  =================================
 
 The figures are the mean insertion delay over every register of the
-clock in the routed block of run 06, from ``make port-registers``.
+clock in the routed block of run 08, from ``make port-registers``.
 
 Port timing
 -----------

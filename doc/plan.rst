@@ -290,7 +290,7 @@ edge    length   pins   layers  free tracks  pin sites  used
 west    110 µm   1,024  M4, M6  2295 + 1517  1,906      54%
 east    110 µm   321    M4, M6  2295 + 1517  1,906      17%
 south   175 µm   588    M5, M7  3451 + 2151  2,801      21%
-north   175 µm   361    M5, M7  3451 + 2151  2,801      13%
+north   175 µm   363    M5, M7  3451 + 2151  2,801      13%
 ======  =======  =====  ======  ===========  =========  =====
 
 The ring enters at the north end of the west edge and leaves at the same

@@ -18,13 +18,18 @@ run  what                            commit    stage         WNS        TNS     
 06   routed, 48 entries              16cf022   sign-off      +58.8 ps   0       +12.2 ps   1, 1 each   0     60.4% util.
 07   recorded sign-off, run 06       4671564   SIGNOFF PASS  +58.8 ps   0       +12.2 ps   1, 1 each   0     60.4% util.
 07b  make signoff, clean checkout    4671564   SIGNOFF PASS  +58.8 ps   0       +12.2 ps   1, 1 each   0     60.4% util.
+08a  review fixes, layout 1        06c04d9   sign-off      +53.8 ps   0       +9.7 ps    1 marker    0     11,618 µm²
+08b  port nets held                046b99d   SIGNOFF PASS  +96.4 ps   0       +3.7 ps    0           0     11,700 µm²
+08c  clocks propagated after CTS   bf33638   SIGNOFF PASS  +52.5 ps   0       +10.5 ps   0           0     10,822 µm²
+08d  make signoff, clean checkout    bf33638   SIGNOFF PASS  +52.5 ps   0       +10.5 ps   0           0     10,822 µm²
 ===  ==============================  ========  ============  =========  ======  =========  ==========  ====  ==============
 
 \* synthesis's own estimate before placement and repair, not a placed
 figure. \*\* sign-off's figure; the flow's own extraction read +15.5 ps.
-Runs 05 and 06 give sign-off's setup and hold figures.
+Runs 05 and 06 give sign-off's setup and hold figures, as do all rows
+from 07 on. Run 08a failed sign-off on one port without its buffer.
 
 Records: r01_trial_synthesis.rst, r02_first_placement.rst,
 r03_placement_48_entries.rst, r04_mutants_and_coverage.rst,
 r05_first_routed_pass.rst, r06_routed_and_signed_off.rst,
-r07_signoff_pass.rst.
+r07_signoff_pass.rst, r08_second_review.rst.
