@@ -167,3 +167,49 @@ layout-picture:
 	STACK_DIR=$(STACK_DIR) FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(PNR_DIR)/4_place.def \
 	  PICTURE_PNG=$(PNR_DIR)/4_place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(PNR_LOGS)/picture.log 2>&1
+
+# CLOSURE REPORTS
+# Hold buffers by class, the macros' slacks and clock arrival, the instance
+# count of each stage, and where the static drop is spent, for the layout
+# in PNR_DIR. Each timer session holds one corner. The drop map's activity
+# is scaled to the sign-off run's power, read from runs/signoff.csv.
+REPORT_DIR     ?= build/reports
+REPORT_STAGE   ?= 8_eco
+REPORT_SPEF    ?= $(PNR_DIR)/7_route.spef
+REPORT_POWER_W ?= $(shell awk -F, '$$2 == "power_mw" {print $$3 / 1000}' runs/signoff.csv)
+REPORT_ROW_TOP ?= 36.8
+
+.PHONY: closure-report
+closure-report:
+	@mkdir -p $(REPORT_DIR)
+	@test -n "$(REPORT_POWER_W)" || { echo "closure-report: no power_mw in runs/signoff.csv"; exit 1; }
+	@for corner in FF SS TT; do \
+	  { if [ -n "$(PNR_SETTINGS)" ]; then cat $(PNR_SETTINGS); fi; echo "set corners {$$corner}"; } \
+	    > $(REPORT_DIR)/corner_$$corner.tcl; \
+	done
+	@for corner in FF SS; do \
+	  $(PNR_ENV) PNR_SETTINGS=$(REPORT_DIR)/corner_$$corner.tcl HOLD_STAGE=$(REPORT_STAGE) \
+	    HOLD_SPEF=$(REPORT_SPEF) HOLD_CORNER=$$corner HOLD_CSV=$(REPORT_DIR)/hold_$$corner.csv \
+	    $(PNR) scripts/hold_classes.tcl > $(REPORT_DIR)/hold_$$corner.log 2>&1 \
+	    || { tail -5 $(REPORT_DIR)/hold_$$corner.log; exit 1; }; \
+	  $(PNR_ENV) PNR_SETTINGS=$(REPORT_DIR)/corner_$$corner.tcl MACRO_STAGE=$(REPORT_STAGE) \
+	    MACRO_SPEF=$(REPORT_SPEF) $(PNR) scripts/macro_slacks.tcl > $(REPORT_DIR)/macros_$$corner.log 2>&1 \
+	    || { tail -5 $(REPORT_DIR)/macros_$$corner.log; exit 1; }; \
+	  sed -n '/^macro, corner/,$$p' $(REPORT_DIR)/macros_$$corner.log > $(REPORT_DIR)/macros_$$corner.txt; \
+	done
+	$(PYTHON) scripts/hold_summary.py --fast $(REPORT_DIR)/hold_FF.csv --slow $(REPORT_DIR)/hold_SS.csv \
+	  --tree-def $(PNR_DIR)/6_cts.def --margin $$(sed -n 's/^set hold_margin *\([0-9.]*\).*/\1/p' flow/settings.tcl) \
+	  --label $(PNR_DIR) | tee $(REPORT_DIR)/hold_classes.txt
+	@cat $(REPORT_DIR)/macros_SS.txt $(REPORT_DIR)/macros_FF.txt
+	$(PYTHON) scripts/instance_counts.py --netlist $(PNR_NETLIST) --pnr-dir $(PNR_DIR) | tee $(REPORT_DIR)/instances.txt
+	@for net in VDD VSS; do \
+	  $(PNR_ENV) PNR_SETTINGS=$(REPORT_DIR)/corner_TT.tcl IR_STAGE=$(REPORT_STAGE) IR_SPEF=$(REPORT_SPEF) \
+	    IR_NET=$$net IR_POWER_W=$(REPORT_POWER_W) IR_VOLTAGES=$(REPORT_DIR)/ir_$$net.csv \
+	    IR_REPORT=$(REPORT_DIR)/ir_$$net.rpt IR_SWEEP=1 \
+	    $(PNR) scripts/ir_map.tcl > $(REPORT_DIR)/ir_$$net.log 2>&1 \
+	    || { tail -5 $(REPORT_DIR)/ir_$$net.log; exit 1; }; \
+	  supply=$$(sed -n 's/^set supply_volts *\([0-9.]*\).*/\1/p' flow/settings.tcl); \
+	  $(PYTHON) scripts/ir_breakdown.py $(REPORT_DIR)/ir_$$net --supply $$supply \
+	    $$( [ $$net = VSS ] && echo --ground ) --row-top $(REPORT_ROW_TOP) | tee $(REPORT_DIR)/ir_$$net.txt \
+	    || exit 1; \
+	done
