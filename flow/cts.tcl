@@ -80,6 +80,10 @@ foreach inst [macro_insts] {
 }
 
 # TREES
+# The trunks carry no wider routing rule: on this stack the router writes
+# every wire of a wide rule at the layer's least width and without the
+# rule's spacing, so a rule gave the estimates a width that the routed
+# layout did not have (runs/r09_closure_margins.rst).
 set clock_tree_args [list -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none]
 source_hook clock_tree
 clock_tree_synthesis {*}$clock_tree_args
@@ -126,6 +130,20 @@ foreach inst [macro_insts] {
     }
   }
   set feed [[$nearest findITerm A] getNet]
+  # Lifted by the macro's setting: each level moves the feed one tree cell
+  # up, so the macro's clock arrives that much earlier than the leaf's.
+  set lift 0
+  foreach {pattern levels} $macro_clock_lift {
+    if {[string match $pattern [$inst getName]]} {
+      set lift $levels
+      break
+    }
+  }
+  for {set level 0} {$level < $lift} {incr level} {
+    set up [net_driver_inst $feed]
+    if {$up eq "NULL" || ![is_tree_cell $up]} break
+    set feed [[$up findITerm A] getNet]
+  }
 
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
@@ -145,37 +163,167 @@ foreach inst [macro_insts] {
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "%s clocks from %s beside %s, fed as %s from %.1f um" [$buffer getName] [$net getName] \
-          [$inst getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+  puts [format "%s clocks from %s beside %s, fed from %s, %d of %d levels above %s, %.1f um away" \
+          [$buffer getName] [$net getName] [$inst getName] [$feed getName] $level $lift \
+          [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
   incr index
 }
 global_connect
 detailed_placement
 
-# TRUNK ROUTING RULE
-# Nets of the tree that drive only other tree cells are the trunks, and get
-# double width and spacing. The leaf nets at the registers keep the default.
-create_ndr -name $trunk_rule -width *2 -spacing *2
-set trunks 0
-foreach root {uclk rclk} {
-  foreach entry [clock_network [$block findNet $root]] {
-    set net [lindex $entry 0]
-    set loads [net_loads $net]
-    if {[llength $loads] == 0} continue
-    set only_tree 1
-    foreach iterm $loads {
-      if {![is_tree_cell [$iterm getInst]]} {
-        set only_tree 0
-        break
+# PORT-INPUT REGISTERS ON EARLIER LEAVES
+# An input's budget has a minimum of 0 at the mean clock arrival, so a
+# register that takes a port through buffers alone meets hold only if its
+# clock comes early. The plan puts these registers on the first levels of
+# the tree. The highest tree cell or clock gate that clocks only such
+# registers is hung higher by the tree cells that port_input_lift gives for
+# those registers' names, so that its whole
+# subtree arrives that much earlier. Lifting each leaf alone would only
+# load the net above with all of them and gain nothing.
+proc port_source {iterm} {
+  for {set step 0} {$step < 64} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
       }
     }
-    if {$only_tree} {
-      assign_ndr -ndr $trunk_rule -net [$net getName]
-      incr trunks
+    set driver [net_driver_inst $net]
+    if {$driver eq "NULL" || ![is_tree_cell $driver]} {
+      return ""
+    }
+    set iterm [$driver findITerm A]
+  }
+  return ""
+}
+
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+proc clock_output {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm GCLK]
+  }
+  return [$inst findITerm Y]
+}
+
+# Registers below each tree cell, all and those on input ports.
+proc count_below {inst} {
+  set all 0
+  set port 0
+  set net [[clock_output $inst] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [net_loads $net] {
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr all
+        incr port [dict exists $::port_registers [$load getName]]
+      } elseif {[is_tree_cell $load] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        lassign [count_below $load] load_all load_port
+        incr all $load_all
+        incr port $load_port
+      } else {
+        incr all
+      }
+    }
+  }
+  dict set ::clock_counts [$inst getName] [list $all $port]
+  return [list $all $port]
+}
+
+set port_registers [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set port [port_source [$inst findITerm D]]
+  if {$port ne "" && [regsub {\[.*} $port {}] ni $port_input_skip} {
+    dict set port_registers [$inst getName] 1
+  }
+}
+
+set clock_counts [dict create]
+set lift_points {}
+foreach root {uclk rclk} {
+  set queue {}
+  foreach iterm [net_loads [$block findNet $root]] {
+    set inst [$iterm getInst]
+    if {[is_tree_cell $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+      count_below $inst
+      lappend queue $inst
+    }
+  }
+  # Top down: the first cell whose registers are all port-input registers.
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue inst]
+    lassign [dict get $clock_counts [$inst getName]] all port
+    if {$all > 0 && $port == $all} {
+      lappend lift_points $inst
+      continue
+    }
+    if {$port == 0} continue
+    foreach iterm [net_loads [[clock_output $inst] getNet]] {
+      set load [$iterm getInst]
+      if {[dict exists $clock_counts [$load getName]]} {
+        lappend queue $load
+      }
     }
   }
 }
-puts "trunk nets with $trunk_rule: $trunks"
+
+set lifted_registers 0
+set lifted_points 0
+# The levels come from the first pattern of port_input_lift that matches
+# every register below the cell.
+proc registers_below {inst} {
+  set found {}
+  foreach iterm [net_loads [[clock_output $inst] getNet]] {
+    set load [$iterm getInst]
+    if {[dict exists $::port_registers [$load getName]]} {
+      lappend found [$load getName]
+    } elseif {[dict exists $::clock_counts [$load getName]]} {
+      lappend found {*}[registers_below $load]
+    }
+  }
+  return $found
+}
+
+foreach inst $lift_points {
+  set feed [[clock_input $inst] getNet]
+  set from [$feed getName]
+  set names [registers_below $inst]
+  set lift 0
+  foreach {pattern levels} $port_input_lift {
+    if {[llength [lsearch -all -not -glob $names $pattern]] == 0} {
+      set lift $levels
+      break
+    }
+  }
+  for {set level 0} {$level < $lift} {incr level} {
+    set up [net_driver_inst $feed]
+    if {$up eq "NULL" || ![is_tree_cell $up]} break
+    set feed [[$up findITerm A] getNet]
+  }
+  set count [lindex [dict get $clock_counts [$inst getName]] 0]
+  if {$level > 0} {
+    [clock_input $inst] disconnect
+    [clock_input $inst] connect $feed
+    incr lifted_registers $count
+    incr lifted_points
+  }
+  puts [format "port-input registers: %4d under %s (%s), from %s to %s, %d of %d levels" \
+          $count [$inst getName] [lindex $names 0] $from [$feed getName] $level $lift]
+}
+puts "port-input registers: [dict size $port_registers] in all, $lifted_registers under $lifted_points lifted cells"
+
+# SCAN CHAINS BY CLOCK LEAF
+source [file join $flow_dir scan_restitch.tcl]
 
 # PROPAGATED CLOCKS AND PORT REFERENCES
 set ::clock_tree_built 1
@@ -183,7 +331,13 @@ read_constraints
 check_constraints
 estimate_parasitics -placement
 
-# BUFFER TREES OF SCAN ENABLE AND RESETS
+# REPAIR AFTER THE TREE
+# The new shift hops can add an SI pin to an output net that was at the
+# fanout bound, so the bound is set again for this repair.
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# BUFFER TREES OF SCAN ENABLE AND RESETS, AND THE FANOUT BOUND
 set clock_nets {}
 foreach root {uclk rclk} {
   foreach entry [clock_network [$block findNet $root]] {
@@ -208,8 +362,6 @@ if {$widest_fanout > $max_fanout} {
   stage_fail "[$widest getName] drives $widest_fanout pins, over the fanout bound of $max_fanout"
 }
 
-# REPAIR AFTER THE TREE
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -95,7 +95,7 @@ groute: place
 .PHONY: cts
 cts: place
 	$(call pnr_stage,6_cts, \
-	  $(FLOW_COMMON) flow/cts.tcl $(wildcard $(PNR_HOOKS)/clock_tree.tcl) $(PNR_DIR)/4_place.odb $(PNR_SDC), \
+	  $(FLOW_COMMON) flow/cts.tcl flow/scan_restitch.tcl $(wildcard $(PNR_HOOKS)/clock_tree.tcl) $(PNR_DIR)/4_place.odb $(PNR_SDC), \
 	  flow/cts.tcl, $(PNR_DIR)/6_cts.odb)
 	@head -4 $(PNR_DIR)/6_cts_timing.rpt
 

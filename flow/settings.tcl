@@ -71,9 +71,18 @@ set cap_margin    10
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+# Tree levels by which a macro's clock buffer hangs above the nearest
+# register leaf, by instance name. Earlier clocks at the macros trade the
+# setup slack of their input paths for hold at their inputs.
+set macro_clock_lift   {*.u_wd.* 3 *.u_rr.* 2}   ;# input setup at SS pays for it (runs/r09)
+# Tree levels by which the registers that take an input port through
+# buffers alone are clocked ahead of their leaf, by register name; the
+# ports named below keep their leaves. None is lifted: a lift moved the
+# same hold buffers to the registers' next stage (runs/r09).
+set port_input_lift    {* 0}
+set port_input_skip    {uclk rclk urst_n rrst_n scan_en scan_in}
 set clock_max_skew     35                   ;# ps, leaves room under the 30 ps port-skew bar around the mean
 set clock_sink_slew    60                   ;# ps at SS, so that TT stays under the 60 ps bar
-set trunk_rule         clock_trunk
 set hold_margin        15                   ;# ps; left for the chip's own hold and the extraction's spread
 
 # GLOBAL ROUTE
