@@ -15,7 +15,8 @@
 #   scan enable        the SE pin of a scan flop
 #   register-file in   an input pin of a register-file macro
 #   port-input D       a flop's D pin whose path starts at an input port
-#   feed-through D     a D pin of the ring feed-through's flops
+#                      through buffers alone (the ring's first stage too)
+#   feed-through D     a D pin of the ring feed-through's second stage
 #   functional D       any other flop's D pin
 #   output port        a block output
 #   clock-gate enable  the enable of a clock gate
@@ -107,11 +108,11 @@ proc classify {iterm start_net} {
       SI { return "scan SI" }
       SE { return "scan enable" }
       D {
-        if {[string match u_ring_feedthrough.* [$inst getName]]} {
-          return "feed-through D"
-        }
         if {[from_input_port $start_net]} {
           return "port-input D"
+        }
+        if {[string match u_ring_feedthrough.* [$inst getName]]} {
+          return "feed-through D"
         }
         return "functional D"
       }

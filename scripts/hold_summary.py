@@ -89,7 +89,7 @@ def main():
 
     total = sum(counts.values())
     print(f"hold buffers{(' of ' + args.label) if args.label else ''}: {total}, "
-          f"{sum(s['tree'] for s in stages.values())} from the tree stage, "
+          f"{sum(s['tree'] for s in stages.values())} in place by the end of the tree stage, "
           f"{sum(s['route'] for s in stages.values())} from routing")
     header = f"{'class':18s} {'mode':5s} {'buffers':>7s} {'share':>6s} {'endpoints':>9s} " \
              f"{'tree':>5s} {'route':>5s} {'FF':>5s} {'SS':>5s} {'both':>5s} {'none':>5s}"
