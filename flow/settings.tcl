@@ -81,7 +81,7 @@ set macro_clock_lift   {*.u_wd.* 3 *.u_rr.* 2}   ;# input setup at SS pays for i
 # same hold buffers to the registers' next stage (runs/r09).
 set port_input_lift    {* 0}
 set port_input_skip    {uclk rclk urst_n rrst_n scan_en scan_in}
-set clock_max_skew     35                   ;# ps, leaves room under the 30 ps port-skew bar around the mean
+set clock_max_skew     20                   ;# ps; a tighter tree makes the gated port registers less late (runs/r09)
 set clock_sink_slew    60                   ;# ps at SS, so that TT stays under the 60 ps bar
 set hold_margin        15                   ;# ps; left for the chip's own hold and the extraction's spread
 
