@@ -53,14 +53,27 @@ proc restitch_source {iterm} {
   return {}
 }
 
-# From the scan_out port back to the last flop, and the load pin on that
-# flop's output net that leads to the port.
+# From the scan_out port back to the last flop, and the pin that joins
+# the port's own branch to the rest: the input of the first repeater, seen
+# from the port, whose net has other loads too. Moving that pin moves the
+# port's branch alone; a repeater that also drives a function stays.
 proc restitch_tail {bterm} {
   set net [$bterm getNet]
   set toward_port ""
+  set joint ""
   for {set step 0} {$step < 64} {incr step} {
     if {$net eq "NULL"} {
       return {}
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    incr loads [llength [$net getBTerms]]
+    if {$joint eq "" && $toward_port ne "" && $loads > 1} {
+      set joint $toward_port
     }
     set driver [restitch_driver $net]
     if {[lindex $driver 0] ne "inst"} {
@@ -68,7 +81,10 @@ proc restitch_tail {bterm} {
     }
     set inst [lindex $driver 1]
     if {[string match SDF* [[$inst getMaster] getName]]} {
-      return [list $inst $toward_port]
+      if {$joint eq ""} {
+        set joint $toward_port
+      }
+      return [list $inst $joint]
     }
     if {![restitch_is_repeater $inst]} {
       return {}
