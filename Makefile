@@ -47,9 +47,20 @@ signoff: final
 	$(PYTHON) scripts/grid_share.py --def $(PNR_DIR)/final.def || status=1; \
 	exit $$status
 
+# CLOCK TREE STAGE CHECKS
+# The tree stage restitches the scan chains, so its netlist is proved equal
+# to the RTL, its chains are shifted and its feed-through traced again.
+.PHONY: tree-checks
+tree-checks: cts
+	@status=0; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/6_cts.v || status=1; \
+	$(MAKE) --no-print-directory feedthrough FEED_NETLIST=$(PNR_DIR)/6_cts.v || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/6_cts.v CHECKS_DIR=$(CHECKS_DIR)/tree || status=1; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary counts them, so one failure does not hide the next.
-CI_STEPS = function place equiv early
+CI_STEPS = function place equiv tree-checks early
 
 ci:
 	@passed=0; failed=0; failures=""; \
