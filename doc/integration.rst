@@ -56,12 +56,15 @@ Clocks and resets
 =====  ==========  ==========  ==========  =================================
 clock  SS          TT          FF          port registers from the mean, SS
 =====  ==========  ==========  ==========  =================================
-uclk   255 ps      190 ps      153 ps      within 14.1 ps
-rclk   187 ps      141 ps      116 ps      within 5.9 ps
+uclk   283 ps      213 ps      173 ps      within 20.3 ps
+rclk   199 ps      150 ps      121 ps      within 3.3 ps
 =====  ==========  ==========  ==========  =================================
 
 The figures are the mean insertion delay over every register of the
-clock in the routed block of run 08, from ``make port-registers``.
+clock in the routed block of run 09 (commit ``c52a545``), from
+``make port-registers``. The register files' clock pins come earlier on
+purpose: at SS 206 to 212 ps for the write-data and 250 to 253 ps for the
+read-return macros.
 
 Port timing
 -----------
@@ -101,20 +104,24 @@ Power
 -----
 
 The grid runs M1 and M2 rails, M5 straps north-south over the macros,
-and M6 and M7 straps, which take 19.1% and 26.4% of their tracks. The
-block expects the chip's power bumps as a 25 µm array over it, VDD and
-VSS alternating, each landing on every M7 strap of its rail under its
-pad. ``signoff/home_agent.power.toml`` lists the feed points that
-sign-off uses, and ``make power-sources`` writes them from the
-floorplan.
+and M6 and M7 straps, which take 21.2%, 19.1% and 28.7% of their tracks
+(limits 20% on M6 and 30% on M7). The block expects the chip's power
+bumps as a 25 µm array over it, VDD and VSS alternating, each landing on
+every M7 strap of its rail under its pad. ``signoff/home_agent.power.toml``
+lists the feed points that sign-off uses, and ``make power-sources``
+writes them from the floorplan.
 
-The requirement allows 3% static drop per rail. The block's own drop at
-its bumps counts against that figure together with the chip's drop from
-the supply to the bumps, since the two add. Sign-off measured 19.8 mV
-(2.83% of 0.7 V) inside the block at the workload's 69 mW, so the chip
-keeps only 0.17% (1.2 mV) ahead of the bumps. A chip that needs more
-must either lower the bump pitch over the macro row or widen the block's
-M6 straps, which already take 19.1% of the tracks against 20%.
+The requirement allows 3% static drop per rail, measured from the bump
+points on M7. The stack ends at M7 and the bumps land on the block's own
+straps, so no grid of the chip lies between the bumps and the block: the
+block's figure is the whole on-die drop from the bumps to its cells, and
+it is held to the 3% alone. The drop ahead of the bumps (package and
+bumps) is the chip's to budget and is not part of this figure. Sign-off
+measured 15.9 mV on VDD (2.26% of 0.7 V) and 16.0 mV on VSS (2.29%)
+inside the block at the workload's 68.7 mW (run 09c), so each rail keeps
+at least 0.71% of its 3%; the worst point of each rail lies on a write-data register file in the
+macro row. (Earlier notes added the chip's drop ahead of the bumps to
+the block's and left the chip 0.17%; that reading is withdrawn.)
 
 Hand-off views
 --------------

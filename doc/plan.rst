@@ -231,9 +231,11 @@ the wide staging registers and the feed-through data registers.
 never gated, and only its data flops take the incoming valid as enable.
 
 Full scan uses 16 uclk chains of about 690 flops and 2 rclk chains of
-321. Chains are stitched by location after global placement. Because
-neighbors are then close, the shift paths need hold buffers at the fast
-corner.
+321. Chains are stitched by location after global placement. Once the
+clock trees stand, each chain is regrouped by the clock net at its flops'
+CLK pins, so that it leaves each leaf once: a shift hop between two
+leaves carries their skew and needs a hold buffer far more often than a
+hop within one (run 09: 2,638 of 8,482 crossings against 82 of 5,069).
 
 Floorplan
 ---------
@@ -416,8 +418,14 @@ With a propagated clock, the tree's insertion delay (about 250 ps at SS
 for uclk) is added to each output path. The tightest case, ``snp_``
 outputs, still keeps about 270 ps for a wire of under 20 µm. Input
 delays have a minimum of 0, so an input register whose clock arrives
-late needs hold buffering. The port registers are therefore placed on
-the first levels of the clock tree.
+late needs hold buffering. We had planned to put the port registers on
+the first levels of the clock tree. Lifting their clock gates up the
+tree moved the same hold buffers to the registers' next stage (the
+register files or the next register) in three trials (run 09), so they
+stay on their leaves. The tree's skew is bounded at 20 ps instead, which
+brings the gated port registers nearer the mean, and about 2,500 hold
+buffers on some 1,000 port registers remain the cost of the inputs'
+minimum delay of 0 with the 15 ps hold margin.
 
 The longer paths inside the block:
 
@@ -434,6 +442,12 @@ ring stage 1 to stage 2, 175 µm                875     about 200 with one repea
 The macro inputs need 55 ps of hold with the derate, plus 8 ps of
 uncertainty. A channel register at FF gives about 30 ps, so each of the
 80 inputs of a macro takes one or two hold buffers, about 1,300 in all.
+The routed block of run 08 took 2,270, about four an input, since the
+macros' clock came with the registers'. The macros' clock buffers now
+hang higher on the tree, three tree cells above the nearest register
+leaf for the write-data macros and two for the read-return ones, which
+their input setup slack at SS pays for (write data +307 ps, read return
++180 ps), and their inputs take 296 hold buffers (run 09).
 
 Throughput and sizing
 ---------------------
@@ -494,9 +508,34 @@ cycle, the same 0.5 lines as the bus. Every memory command moves one
 line, so ``mc_cmd`` carries at most 0.5 commands per cycle.
 
 The mixed cases hold the bus limit only while the round trip stays
-near 128 cycles. At the bus limit the memory model returns a read only
-when the bus is free, so reads also queue behind write data, the
+well below 128 cycles. At the bus limit the memory model returns a read
+only when the bus is free, so reads also queue behind write data, the
 holding time grows and more entries are needed than the table shows.
+
+The bench takes the memory model's round trip as a plusarg
+(``+round_trip=N``, default 128), and ``scripts/round_trip_sweep.py``
+ran both cases at every round trip from 40 to 100 cycles and at 112 and
+128, each with seeds 1 to 8 (run 09, ``runs/round_trips.csv``). A case
+holds 0.5 when every seed gives at least 0.499.
+
+======================================  ==========  ==========  ======  ======  =======
+case at N_ENTRIES = 48                  derived     holds 0.5   at 62   at 71   at 128
+                                        RT covered  up to RT
+======================================  ==========  ==========  ======  ======  =======
+reads alone                             71          61          0.4939  0.4450  0.2700
+reads as in the workload and WbOtoI     176         78          0.4999  0.4999  0.4161
+======================================  ==========  ==========  ======  ======  =======
+
+The figures at 62, 71 and 128 cycles are the lowest of the eight seeds;
+reads alone give the same figure at every seed. The derivation for reads
+alone does not hold: past 61 cycles the bench measures a read from its
+acceptance to its last beat at RT + 14.5 cycles, not RT + 9, and at
+62 cycles the reads in flight average 37.8 (0.4939 x 76.5), not the 40
+entries that reads may use. With WbOtoI the lowest seed falls below
+0.499 from 79 cycles on (the mean of the eight stays at 0.4996 or more up
+to 82), far short of the derived 176, because reads wait for the bus
+behind write data as soon as the round trip is long enough to fill the
+table.
 
 Choice of N_ENTRIES
 -------------------
@@ -531,12 +570,40 @@ reads alone                             0.2735     0.3845
 reads with WbOtoI                       0.4330     0.4999
 ======================================  =========  =========
 
-Reads alone are limited by 40 read entries at a holding time near
-146 cycles (40 / 146 = 0.27). Reads with WbOtoI need about 36 entries
-at a 128-cycle round trip, but the queueing behind write data stretches
-the round trip at the bus limit, and 48 entries then run out. Covering
-reads alone at RT = 128 would need N_ENTRIES of at least 8 + 0.5 x 137 =
-77, about 25,000 cells more than the chosen size.
+Reads alone are limited by the read entries: at RT = 128 the bench
+holds a read 142.5 cycles from acceptance to its last beat, and
+0.27 x 142.5 = 38.5 reads are in flight. Reads with WbOtoI need about
+36 entries at a 128-cycle round trip, but the queueing behind write
+data stretches the round trip at the bus limit, and 48 entries then run
+out. Covering reads alone at RT = 128 would need N_ENTRIES of at least
+8 + 0.5 x 142.5, about 80, some 27,000 cells more than the chosen size.
+The sweep above gives the round trips that 48 entries do cover: 61
+cycles for reads alone and 78 for reads with WbOtoI.
+
+Instances by stage
+~~~~~~~~~~~~~~~~~~
+
+The layout adds cells to the synthesized netlist: buffers at the ports,
+repair buffers, the clock trees and hold buffers. Logic instances,
+counted without taps and fill and without the eight macros
+(``scripts/instance_counts.py``):
+
+=====================================  ============  ============
+stage                                  run 08        run 09
+=====================================  ============  ============
+synthesis                              57,687        57,687
+after the scan swap (floorplan)        57,687        57,687
+placed, chains stitched and repaired   66,744        66,460
+after the clock tree and its repair    73,843        70,135
+routed                                 75,219        71,060
+=====================================  ============  ============
+
+Against the requirement's estimate of about 50,000 instances, the
+synthesized netlist at N_ENTRIES = 48 is 15% over, and the routed block
+42% over. Run 09's routed block holds 3,931 hold buffers, 836
+clock-tree cells, 2,229 port buffers and 6,964 cells named by repair,
+some of which replace synthesized cells; in all it has 13,373 logic
+instances more than the synthesized netlist.
 
 Power grid and IR drop
 ----------------------
@@ -614,6 +681,29 @@ the straps if the margin allows, to free tracks for the ring band and the
 CAM wiring. The grid's track share per layer is reported by
 ``scripts/grid_share.py``.
 
+As built, the drop came out higher than this estimate and lies on the
+write-data register files in the macro row, where sign-off's map of run
+08 read 19.1 mV on VDD and 19.8 mV on VSS against 14.3 and 11.6 mV in the
+logic above. Solving the grid with each layer in turn at a hundredth of
+its resistance (run 09) showed that M5, M6 and M7 carry most of it (65%,
+65% and 78%, overlapping), and M1 to M4 and every via 4% or less: the
+macro row's current spreads from the sparse bumps through the upper
+straps. M6 was already at 19.1% of its tracks, so the straps of the two
+others were widened:
+
+======  =========================================  ======================
+layer   straps (run 09)                            share of the tracks
+======  =========================================  ======================
+M7      0.60 µm, one pair every 4.86 µm            28.7% (limit 30%)
+M6      0.416 µm, one pair every 5.4 µm            19.1% (limit 20%)
+M5      0.216 µm, one pair every 2.7 µm            21.2% (no limit)
+======  =========================================  ======================
+
+The specification measures the drop from the bump points on M7, which
+land on the block's own straps, so the block's figure is the whole
+on-die drop from the bumps and is held to the 3% alone; the drop ahead of
+the bumps is the chip's.
+
 Measured figures
 ----------------
 
@@ -624,6 +714,8 @@ The trial synthesis (run 01) and the placement of the 48-entry netlist
 figure                                  planned           measured
 ======================================  ================  ====================
 cells                                   about 50,000      56,493 at 48 entries
+                                                          (57,687 after run 08;
+                                                          71,060 routed, run 09)
 cell area with scan                     about 7,500 µm²   9,238 µm²
 outline, core                           175 x 110 µm      191.4 x 119.6 µm
 placed WNS, uclk, SS                    ≥ 0               +65.7 ps

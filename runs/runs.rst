@@ -7,29 +7,36 @@ corner (FF). Overflow is the number of gcell edges over the adjusted
 capacity at global route. Area is the cell area, or utilization of the
 core where noted.
 
-===  ==============================  ========  ============  =========  ======  =========  ==========  ====  ==============
-run  what                            commit    stage         WNS        TNS     hold       overflow    DRC   area
-===  ==============================  ========  ============  =========  ======  =========  ==========  ====  ==============
-01   trial synthesis, 48/64/80       ea2705e   synthesis     -168 ps*   n/a     n/a        n/a         n/a   8,253 µm² (48)
-02   first placement, 64 entries     partial   global route  +95.1 ps   0       not run    44, 1 each  n/a   52.4% util.
-03   placement, 48 entries           cf52675   global route  +65.7 ps   0       not run    19, 1 each  n/a   52.7% util.
-04   mutants and coverage            7ce48a1   bench         n/a        n/a     n/a        n/a         n/a   n/a
-05   first routed pass, stale        partial   sign-off      +145 ps    0       -5.8 ps**  0           0     65% util.
-06   routed, 48 entries              16cf022   sign-off      +58.8 ps   0       +12.2 ps   1, 1 each   0     60.4% util.
-07   recorded sign-off, run 06       4671564   SIGNOFF PASS  +58.8 ps   0       +12.2 ps   1, 1 each   0     60.4% util.
-07b  make signoff, clean checkout    4671564   SIGNOFF PASS  +58.8 ps   0       +12.2 ps   1, 1 each   0     60.4% util.
-08a  review fixes, layout 1        06c04d9   sign-off      +53.8 ps   0       +9.7 ps    1 marker    0     11,618 µm²
-08b  port nets held                046b99d   SIGNOFF PASS  +96.4 ps   0       +3.7 ps    0           0     11,700 µm²
-08c  clocks propagated after CTS   bf33638   SIGNOFF PASS  +52.5 ps   0       +10.5 ps   0           0     10,822 µm²
-08d  make signoff, clean checkout    bf33638   SIGNOFF PASS  +52.5 ps   0       +10.5 ps   0           0     10,822 µm²
-===  ==============================  ========  ============  =========  ======  =========  ==========  ====  ==============
+===  ============================  ========  ============  =========  ===  =========  ==========  ===  ==============
+run  what                          commit    stage         WNS        TNS  hold       overflow    DRC  area
+===  ============================  ========  ============  =========  ===  =========  ==========  ===  ==============
+01   trial synthesis, 48/64/80     ea2705e   synthesis     -168 ps*   n/a  n/a        n/a         n/a  8,253 µm² (48)
+02   first placement, 64 entries   partial   global route  +95.1 ps   0    not run    44, 1 each  n/a  52.4% util.
+03   placement, 48 entries         cf52675   global route  +65.7 ps   0    not run    19, 1 each  n/a  52.7% util.
+04   mutants and coverage          7ce48a1   bench         n/a        n/a  n/a        n/a         n/a  n/a
+05   first routed pass, stale      partial   sign-off      +145 ps    0    -5.8 ps**  0           0    65% util.
+06   routed, 48 entries            16cf022   sign-off      +58.8 ps   0    +12.2 ps   1, 1 each   0    60.4% util.
+07   recorded sign-off, run 06     4671564   SIGNOFF PASS  +58.8 ps   0    +12.2 ps   1, 1 each   0    60.4% util.
+07b  make signoff, clean checkout  4671564   SIGNOFF PASS  +58.8 ps   0    +12.2 ps   1, 1 each   0    60.4% util.
+08a  review fixes, layout 1        06c04d9   sign-off      +53.8 ps   0    +9.7 ps    1 marker    0    11,618 µm²
+08b  port nets held                046b99d   SIGNOFF PASS  +96.4 ps   0    +3.7 ps    0           0    11,700 µm²
+08c  clocks propagated after CTS   bf33638   SIGNOFF PASS  +52.5 ps   0    +10.5 ps   0           0    10,822 µm²
+08d  make signoff, clean checkout  bf33638   SIGNOFF PASS  +52.5 ps   0    +10.5 ps   0           0    10,822 µm²
+09a  closure trials t1-t8, s20     partial   routed, flow  +7-+107    0    +1-+13     0           0    n/a
+09b  restitched chains, first run  0f42530   sign-off      +109.8 ps  0    +10.0 ps   0           0    FAIL (equiv)
+09c  closure margins, recorded     c52a545   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
+===  ============================  ========  ============  =========  ===  =========  ==========  ===  ==============
 
 \* synthesis's own estimate before placement and repair, not a placed
 figure. \*\* sign-off's figure; the flow's own extraction read +15.5 ps.
 Runs 05 and 06 give sign-off's setup and hold figures, as do all rows
-from 07 on. Run 08a failed sign-off on one port without its buffer.
+from 07 on but 09a, which gives the range of the flow's own figures
+over the trial layouts, none of them signed off. Run 08a failed sign-off on one port
+without its buffer; run 09b failed equivalence after the chains'
+restitch moved a ring output, which commit ``c52a545`` fixed.
 
 Records: r01_trial_synthesis.rst, r02_first_placement.rst,
 r03_placement_48_entries.rst, r04_mutants_and_coverage.rst,
 r05_first_routed_pass.rst, r06_routed_and_signed_off.rst,
-r07_signoff_pass.rst, r08_second_review.rst.
+r07_signoff_pass.rst, r08_second_review.rst, r09_closure_margins.rst
+(with ``round_trips.csv``).

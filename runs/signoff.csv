@@ -5,16 +5,16 @@ home_agent,bench_mean_holding_cycles,154.814
 home_agent,bench_reads_only_lines_per_cycle,0.27
 home_agent,bench_reads_wbotoi_lines_per_cycle,0.4641
 home_agent,bench_requests_per_cycle,0.2848
-home_agent,cell_area_um2,10822.2
+home_agent,cell_area_um2,10538.2
 home_agent,core_area_um2,22890.5
 home_agent,die_area_um2,24252.6
 home_agent,excepted_endpoints,8
 home_agent,exceptions,5
-home_agent,hold_slack_ns,0.010459
+home_agent,hold_slack_ns,0.009989
 home_agent,max_delays_ns,2.25
 home_agent,period_ns,1.25
-home_agent,power_mw,68.9339
-home_agent,setup_slack_ns,0.05251
+home_agent,power_mw,68.741
+home_agent,setup_slack_ns,0.1098
 home_agent,synth_cells,57687
 home_agent,timed_endpoints,57762
-home_agent,wire_length_um,708732
+home_agent,wire_length_um,700110
