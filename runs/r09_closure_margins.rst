@@ -400,6 +400,25 @@ Its notes still say that paths through the register files use their
 typical-only view and that the kit has no LVS deck, so LVS traced metal
 and vias to the cells' pins.
 
+The same command was then run from a clean checkout of commit
+``7d177c8`` with ``make signoff``, which rebuilt everything from
+synthesis to GDS, ran the whole sign-off command and then the project's
+own checks (44.7 min at 8 threads, beside a CI run):
+
+- The rebuilt layout gave the same figures (setup +109.8 ps, hold
+  +10.0 ps, 68.7 mW, the flow's 700,971 µm of wire).
+- The sign-off command ended in ``SIGNOFF PASS home_agent: 29 passed;
+  not applicable: frozen, antenna, rebuilt, levels, faults``, with
+  ``record`` passing 21 of 21 items and ``goals`` 2 of 2 (the die area
+  among them).
+- The own checks passed: scan shift on all 18 chains, the four-state
+  reset check, SLVT at 1.9% of 71,060 logic instances, port registers
+  within 20.3 ps of the uclk mean at SS, the feed-through's two flops on
+  all 321 bits, the 80-entry deep run and the grid share.
+
+CI (``.ci/run``, which calls ``make ci``) passed on a clean clone of
+``7d177c8`` with an empty HOME: ``ci: 5 passed, 0 failed`` in 11 min 22 s.
+
 A fault on the way
 ------------------
 

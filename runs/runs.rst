@@ -25,6 +25,7 @@ run  what                          commit    stage         WNS        TNS  hold 
 09a  closure trials t1-t8, s20     partial   routed, flow  +7-+107    0    +1-+13     0           0    n/a
 09b  restitched chains, first run  0f42530   sign-off      +109.8 ps  0    +10.0 ps   0           0    FAIL (equiv)
 09c  closure margins, recorded     c52a545   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
+09d  make signoff, clean checkout  7d177c8   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
 ===  ============================  ========  ============  =========  ===  =========  ==========  ===  ==============
 
 \* synthesis's own estimate before placement and repair, not a placed

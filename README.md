@@ -30,7 +30,9 @@ The design is **signed off**. The whole sign-off run with `--record`
 on the layout of commit `c52a545` gave `SIGNOFF PASS home_agent: 28
 passed` in both modes (run 09c), with its figures held to
 `runs/signoff.csv`, and the project's own checks passed on the same
-layout. Run 09 took the routed block's margins at their
+layout. `make signoff` from a clean checkout of commit `7d177c8`
+rebuilt the block from synthesis and gave the same verdict with its
+record (29 passed, run 09d). Run 09 took the routed block's margins at their
 causes: hold buffers by class (7,770 to 3,931), the clock trunk rule
 that the layout did not follow (removed), and the static drop (2.83% to
 2.29%); `runs/r09_closure_margins.rst` has the record.
