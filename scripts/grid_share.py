@@ -5,8 +5,10 @@ import sys
 
 LIMITS = {"M6": 0.20, "M7": 0.30}
 # Least wire width and spacing of each layer, from the technology LEF
-WIRE_RULES = {"M4": (0.024, 0.024), "M5": (0.024, 0.024), "M6": (0.032, 0.032), "M7": (0.032, 0.032)}
-DIRECTIONS = {"M4": "Y", "M5": "X", "M6": "Y", "M7": "X"}
+WIRE_RULES = {"M1": (0.018, 0.018), "M2": (0.018, 0.018), "M3": (0.018, 0.018),
+              "M4": (0.024, 0.024), "M5": (0.024, 0.024), "M6": (0.032, 0.032), "M7": (0.032, 0.032)}
+# The axis along which each layer's tracks are spaced: X for vertical layers.
+DIRECTIONS = {"M1": "X", "M2": "Y", "M3": "X", "M4": "Y", "M5": "X", "M6": "Y", "M7": "X"}
 
 
 class Unreadable(Exception):
@@ -62,13 +64,19 @@ def shares(tracks, core, wires):
         for wire_layer, width, x1, y1, x2, y2 in wires:
             if wire_layer != layer:
                 continue
+            reach = width / 2 + spacing + width_min / 2
             if horizontal and y1 == y2:
                 centre, length = y1, abs(x2 - x1)
             elif not horizontal and x1 == x2:
                 centre, length = x1, abs(y2 - y1)
             else:
+                # Across the tracks, as the rows' M1 rails: each track that
+                # the wire crosses loses the wire's width and a spacing on
+                # both sides.
+                low_end, high_end = (min(y1, y2), max(y1, y2)) if horizontal else (min(x1, x2), max(x1, x2))
+                crossed = sum(1 for c in inside if low_end <= c <= high_end)
+                blocked += crossed * 2 * reach
                 continue
-            reach = width / 2 + spacing + width_min / 2
             blocked += length * sum(1 for c in inside if abs(c - centre) < reach)
         result[layer] = blocked / (len(inside) * span) if inside else 0.0
     return result
