@@ -77,21 +77,55 @@ ci:
 floorplan: synth
 
 # HAND-OFF VIEWS
-# LEF, netlist and SDC come with the slow corner's session, a Liberty view
-# and SPEF with each corner's, and the GDS is the routed one. The pin order
-# and the grid's track shares go with them.
-VIEWS_DIR     ?= build/views
-VIEW_CORNERS  ?= SS TT FF
+# One session for each mode and corner that the chip times: the func
+# sessions extract and write each corner's SPEF, the shift sessions read it
+# back, each writes its Liberty view, the slow sessions write their mode's
+# SDC, and the func session at SS writes the LEF abstract and the netlist.
+# Then the routed database, DEF and GDS, the pin order, the scan chains, the
+# stack, the grid and drop report, the read-back, the port-arc comparison
+# and a manifest.
+VIEWS_DIR      ?= build/views
+VIEW_SESSIONS  ?= func:SS func:TT func:FF shift:SS shift:FF
+VIEW_ARC_PORTS ?= fab_req_addr[0]:uclk fab_wdat_data[0]:uclk mc_rdat_data[0]:uclk snp_rsp_data[0]:uclk \
+  ring_in_data[0]:rclk fab_rdat_data[0]:uclk mc_cmd_addr[0]:uclk snp_req_addr[0]:uclk ring_out_data[0]:rclk
+VIEW_SIGNOFF   ?= $(SIGNOFF_OUT)-full
 
 .PHONY: views
 views: final
-	@mkdir -p $(VIEWS_DIR)
-	@for corner in $(VIEW_CORNERS); do \
-	  echo "views: $$corner"; \
-	  $(PNR_ENV) VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl \
-	    > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/stack
+	@for session in $(VIEW_SESSIONS); do \
+	  mode=$${session%%:*}; corner=$${session##*:}; \
+	  echo "views: $$mode at $$corner"; \
+	  $(PNR_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl \
+	    > $(VIEWS_DIR)/views_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
 	done
+	cp $(PNR_DIR)/8_eco.odb $(VIEWS_DIR)/$(TOP).odb
+	cp $(PNR_DIR)/final.def $(VIEWS_DIR)/$(TOP).def
 	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(STACK_FILES) $(VIEWS_DIR)/stack/
 	$(PYTHON) scripts/pin_order.py $(PNR_DIR)/final.def --out $(VIEWS_DIR)/$(TOP).pins.csv
-	$(PYTHON) scripts/grid_share.py --def $(PNR_DIR)/final.def > $(VIEWS_DIR)/grid_share.txt
-	@ls $(VIEWS_DIR)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/scan_shift.py $(VIEWS_DIR)/$(TOP).v --out $(CHECKS_DIR)/views_scan \
+	  $(addprefix --model ,$(CHECK_MODELS)) > $(VIEWS_DIR)/scan_shift.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/scan_shift.log; exit 1; }
+	{ echo "# chain, place from scan_in, flop (scripts/scan_shift.py on $(TOP).v)"; \
+	  cat $(CHECKS_DIR)/views_scan/chains.txt; } > $(VIEWS_DIR)/$(TOP).scan_chains.txt
+	$(PYTHON) scripts/grid_ir_report.py --def $(PNR_DIR)/final.def --signoff $(VIEW_SIGNOFF) \
+	  --sources signoff/$(TOP).power.toml --record runs/signoff.csv > $(VIEWS_DIR)/grid_ir.txt \
+	  || { cat $(VIEWS_DIR)/grid_ir.txt; exit 1; }
+	@for kind in lef liberty spef; do \
+	  READBACK_KIND=$$kind VIEWS_DIR=$(VIEWS_DIR) STACK_DIR=$(STACK_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR) scripts/views_readback.tcl > $(VIEWS_DIR)/readback_$$kind.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/readback_$$kind.log; exit 1; }; \
+	done
+	grep -h '^readback:' $(VIEWS_DIR)/readback_*.log > $(VIEWS_DIR)/readback.txt
+	@for of in block model; do \
+	  PORT_ARCS_OF=$$of PORT_ARCS_PORTS="$(VIEW_ARC_PORTS)" PORT_ARCS_CORNER=SS VIEWS_DIR=$(VIEWS_DIR) \
+	    STACK_DIR=$(STACK_DIR) FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(PNR_DIR) \
+	    $(PNR) scripts/port_arcs.tcl > $(VIEWS_DIR)/port_arcs_$$of.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/port_arcs_$$of.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/port_arcs.py $(VIEWS_DIR)/port_arcs_block.log $(VIEWS_DIR)/port_arcs_model.log \
+	  > $(VIEWS_DIR)/port_arcs.txt || { cat $(VIEWS_DIR)/port_arcs.txt; exit 1; }
+	$(PYTHON) scripts/views_manifest.py $(VIEWS_DIR) --out $(VIEWS_DIR)/MANIFEST.txt
+	@cat $(VIEWS_DIR)/readback.txt $(VIEWS_DIR)/port_arcs.txt

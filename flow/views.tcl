@@ -1,12 +1,20 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# ONE CORNER A SESSION
+# ONE MODE AND ONE CORNER A SESSION
 # With several corners loaded the timing model takes the slow clock-to-output
-# at every corner, so each view is written in a session of its own.
+# at every corner, so each view is written in a session of its own. The mode
+# is one that the chip times: func (scan_en at 0) or shift (scan_en at 1),
+# not the layout's own, which leaves scan_en free.
+set view_mode $::env(VIEW_MODE)
 set view_corner $::env(VIEW_CORNER)
+if {$view_mode ni {func shift}} {
+  stage_fail "views: mode $view_mode is neither func nor shift"
+}
 set views_dir [file normalize $::env(VIEWS_DIR)]
 file mkdir $views_dir
 set ::corners [list $view_corner]
+set ::SIGNOFF_MODE $view_mode
+# The chip drives the ports itself, so the views carry no driving cell.
 set ::views_without_drivers 1
 set ::clock_tree_built 1
 
@@ -15,16 +23,77 @@ read_db [file join $results_dir 8_eco.odb]
 read_constraints
 set_derates
 
+# PARASITICS
+# The functional session of each corner extracts and writes the corner's
+# SPEF; the shift session of that corner reads it back.
 set spef [file join $views_dir ${design}_$view_corner.spef]
-load_extracted_parasitics $spef
+if {$view_mode eq "func"} {
+  load_extracted_parasitics $spef
+} else {
+  if {![file exists $spef]} {
+    stage_fail "views: $spef is missing; the func session of $view_corner writes it first"
+  }
+  read_spef -corner $view_corner $spef
+}
 
 # TIMING VIEW
-write_timing_model -corner $view_corner -library_name ${design}_$view_corner \
-  [file join $views_dir ${design}_$view_corner.lib]
+write_timing_model -corner $view_corner -library_name ${design}_${view_mode}_$view_corner \
+  [file join $views_dir ${design}_${view_mode}_$view_corner.lib]
+
+# CONSTRAINTS OF THE MODE
+if {$view_corner eq $setup_corner} {
+  write_sdc [file join $views_dir ${design}_$view_mode.sdc]
+}
 
 # PHYSICAL AND LOGICAL VIEWS
-if {$view_corner eq $setup_corner} {
+if {$view_mode eq "func" && $view_corner eq $setup_corner} {
   write_abstract_lef [file join $views_dir $design.lef]
   write_verilog [file join $views_dir $design.v]
-  write_sdc [file join $views_dir $design.sdc]
 }
+# PORT MARGINS
+# The worst setup and hold slack through each interface's inputs and
+# outputs, under the mode's budgets, for the chip's flat timing.
+set channel [open [file join $views_dir port_margins_${view_mode}_$view_corner.txt] w]
+puts $channel "# worst slack in ps through each interface's ports, $view_mode at $view_corner, no driving cell"
+foreach prefix {fab_ mc_ snp_ ring_ scan_} {
+  foreach direction {input output} {
+    set ports [get_ports -quiet -filter "direction == $direction" ${prefix}*]
+    if {[llength $ports] == 0} continue
+    set line [format "%-6s %-7s %4d ports" $prefix $direction [llength $ports]]
+    foreach {kind delay} {setup max hold min} {
+      set option [expr {$direction eq "input" ? "-from" : "-to"}]
+      set slacks [lmap path [find_timing_paths $option $ports -path_delay $delay] {get_property $path slack}]
+      if {[llength $slacks] == 0} {
+        append line [format "  %s none" $kind]
+      } else {
+        append line [format "  %s %7.1f" $kind [tcl::mathfunc::min {*}$slacks]]
+      }
+    }
+    puts $channel $line
+  }
+}
+close $channel
+
+# CLOCK INSERTION DELAY
+# Arrival of the rising edge at the register clock pins, and apart from
+# them at the register files' clock pins, from the block's clock pin.
+set channel [open [file join $views_dir clocks_${view_mode}_$view_corner.txt] w]
+puts $channel "# clock arrival in ps from the block's clock pin, $view_mode at $view_corner"
+puts $channel [format "%-6s %-10s %6s %8s %8s %8s" clock sinks count min mean max]
+foreach clock [all_clocks] {
+  set groups [dict create registers {} "reg. files" {}]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+    set group [expr {[string match */$macro_master $cell] ? "reg. files" : "registers"}]
+    dict lappend groups $group [get_property $pin arrival_max_rise]
+  }
+  dict for {group times} $groups {
+    if {[llength $times] == 0} continue
+    puts $channel [format "%-6s %-10s %6d %8.1f %8.1f %8.1f" [get_name $clock] $group [llength $times] \
+                     [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+                     [tcl::mathfunc::max {*}$times]]
+  }
+}
+close $channel
+
+puts "views: $view_mode at $view_corner written to $views_dir"
