@@ -3,10 +3,11 @@ Home agent tracker: integration notes
 
 The home agent sits beside the memory controller of its subchannel, one
 copy for each of the 24 subchannels. It is a hard block on the M1 to M7
-stack with no shape on M8, M9 or their vias, so the chip's wiring above
-it is limited to what the chip's own stack keeps above M7. These notes
-give what the chip needs to place, power, clock and time it. The ports
-and their behaviour are in :doc:`interface`.
+stack, the chip's whole stack, with no shape on M8, M9 or their vias.
+These notes give what the chip needs to place, power, clock and time it.
+The ports and their behaviour are in :doc:`interface`. Figures name
+their run; run 09c is the signed-off layout of commit ``c52a545``, and
+the views are those that ``make views`` writes from it.
 
 Outline and pins
 ----------------
@@ -32,9 +33,51 @@ north         363    ``snp_``, ``scan_``, on M5 and M7
 ============  =====  =======================================================
 
 The pin order along each edge is written by ``flow/floorplan.tcl`` and
-kept in the LEF view. The ring pins on the west and east edges face each
-other, so the ring's own pipeline stages in the neighbours line up with
-the two stages inside the block.
+kept in the LEF view, and ``home_agent.pins.csv`` lists it. The ring pins
+on the west and east edges face each other, so the ring's own pipeline
+stages in the neighbours line up with the two stages inside the block.
+
+Placement and orientation
+-------------------------
+
+The block may be placed in any of the four orientations that keep its
+rows horizontal. Each moves the pin sides as below; nothing inside the
+block depends on the orientation, and the cells and macros are legal in
+all four, since the block's rows flip with it.
+
+===========  =============  ==============  =======  ===========  ============
+orientation  ``fab_``,      ``ring_out_``   ``mc_``  ``snp_``,    ring flows
+             ``ring_in_``                            ``scan_``
+===========  =============  ==============  =======  ===========  ============
+R0           west           east            south    north        west to east
+MY           east           west            south    north        east to west
+MX           west           east            north    south        west to east
+R180         east           west            north    south        east to west
+===========  =============  ==============  =======  ===========  ============
+
+The ring enters on the ``ring_in_`` side and leaves on the other, so a
+copy in MY or R180 sits on a ring segment that runs east to west. The
+``mc_`` pins stay on the south edge in R0 and MY and move north in MX and
+R180, so the memory controller sits south of the block in the first two
+and north of it in the others.
+
+The static drop was signed off with the bump array at (12.5 + 25i,
+12.5 + 25j) µm from the block's south-west corner in R0, VDD where
+i + j is even (``signoff/home_agent.power.toml``). A different
+orientation or a different offset of the chip's array moves the bumps
+against the macro row, where the drop is spent, and the drop must then
+be checked again with the chip's feed points.
+
+Routing over the block
+----------------------
+
+None. The chip's stack ends at M7, and the block uses every layer from
+M1 to M7 for its own signals and grid (its M7 straps take 28.7% of the
+tracks and its wires the rest). The chip may place nothing inside the
+block's outline on any layer; its wires reach the block only at the
+pins on the die edge, and its power only through the bumps on the M7
+straps. Signals that must cross the block's place use the ring's own
+feed-through (``ring_in_`` to ``ring_out_``) or go round it.
 
 Clocks and resets
 -----------------
@@ -50,21 +93,33 @@ Clocks and resets
   link port together with the block, because transfers in flight on
   their links are dropped.
 - The port budgets count from the mean clock arrival at the block's
-  registers. The chip's clock at the ``uclk`` and ``rclk`` pins should
-  therefore arrive early by the block's insertion delay.
+  registers (``at_mean_arrival`` in the SDC). The chip's clock edge at
+  the ``uclk`` and ``rclk`` pins must therefore come early by the block's
+  mean insertion delay, so that the block's registers clock with the
+  chip's reference edge. The Liberty views carry that delay as the clock
+  pins' clock-tree path, which a timer adds when the chip's clocks are
+  propagated.
 
-=====  ==========  ==========  ==========  =================================
-clock  SS          TT          FF          port registers from the mean, SS
-=====  ==========  ==========  ==========  =================================
-uclk   283 ps      213 ps      173 ps      within 20.3 ps
-rclk   199 ps      150 ps      121 ps      within 3.3 ps
-=====  ==========  ==========  ==========  =================================
+Clock arrival at the sinks, from the block's clock pin with an ideal
+edge there, in ps (``clocks_MODE_CORNER.txt`` of the views; run 09c):
 
-The figures are the mean insertion delay over every register of the
-clock in the routed block of run 09 (commit ``c52a545``), from
-``make port-registers``. The register files' clock pins come earlier on
-purpose: at SS 206 to 212 ps for the write-data and 250 to 253 ps for the
-read-return macros.
+=====  ===================  =====================  =====================  =====================
+clock  sinks                SS: least, mean, most  TT: least, mean, most  FF: least, mean, most
+=====  ===================  =====================  =====================  =====================
+uclk   12,925 registers     255, 267, 287          194, 202, 218          158, 166, 178
+uclk   8 register files     191, 215, 238          146, 163, 181          120, 134, 148
+rclk   644 registers        183, 185, 188          138, 141, 144          112, 116, 119
+=====  ===================  =====================  =====================  =====================
+
+The func and shift modes give the same figures (shift was written at SS
+and FF), since the tree holds nothing that the mode switches;
+``scan_en`` only opens the clock gates. The block's own SDC drives the
+clock pins through a BUFx2, which adds about 16 ps at SS
+(``make port-registers`` reads a uclk mean of 283 ps with it).
+The register files' clock comes earlier on purpose, which their input
+paths pay for (``runs/r09_closure_margins.rst``). ``make port-registers``
+finds the registers on port paths within 20.3 ps of the uclk mean and
+3.3 ps of the rclk mean at SS.
 
 Port timing
 -----------
@@ -86,6 +141,56 @@ Every output comes straight from a register and every input goes
 straight to one, except the readies and valids that the synchronized
 reset also clears.
 
+For flat timing the block keeps this much slack through its ports at
+the budgets above, without a driving cell and with 5 fF loads
+(``port_margins_MODE_CORNER.txt`` of the views; run 09c), in ps:
+
+=========  ==========  ==========  ==========  ==========
+ports      setup, SS   hold, SS    hold, FF    hold, FF,
+           func        func        func        shift
+=========  ==========  ==========  ==========  ==========
+``fab_``   112 / 183   37 / 90     18 / 36     18 / 36
+``mc_``    156 / 191   42 / 91     14 / 33     14 / 33
+``snp_``   137 / 148   31 / 111    14 / 37     14 / 37
+``ring_``  287 / 226   29 / 104    13 / 44     13 / 44
+``scan_``  432 / 327   36 / 149    13 / 60     13 / 60
+=========  ==========  ==========  ==========  ==========
+
+Each cell gives inputs / outputs. An input's minimum delay is 0 at the
+mean clock arrival: the chip's path into an input must not bring new
+data before that point, and the block's own hold slack behind its pins
+is then at least 12.8 ps (ring inputs, FF).
+
+The Liberty views time the inputs as the block does. At the outputs
+they are optimistic: timed under the same bare constraints at SS, a
+view's slack through ``fab_rdat_data[0]``, ``mc_cmd_addr[0]``,
+``snp_req_addr[0]`` and ``ring_out_data[0]`` is 18 to 26 ps larger
+than the block's own (``port_arcs.txt`` of the views; run 10). A chip
+that times the block through its views should keep 26 ps of its
+output budgets back, or time it flat with the netlist and SPEF. The block meets
+hold with 15 ps of margin in its own repair; 2,546 hold buffers on the
+port-input registers pay for it (run 09).
+
+Reset sequence
+--------------
+
+Each reset is asynchronous, active low, and passes a two-flop
+synchronizer in its own domain; its clock must run while it is low.
+
+1. Assert urst_n (with the memory controller's, the fabric stop's and the
+   link port's resets) and rrst_n, in any order, with both clocks
+   running. From the second edge of its clock after a reset falls, every
+   valid and ready output of that domain is 0.
+2. Hold each low for at least three edges of its clock.
+3. Release them in any order. The uclk readies rise at the third rising
+   uclk edge after urst_n rises, and a request presented in that cycle
+   is taken. The first ring beat taken is the one presented at the third
+   rising rclk edge after rrst_n rises.
+
+Each domain may be reset alone: the ring keeps running through a uclk
+reset, and uclk traffic goes on through an rclk reset, during which ring
+beats are dropped. :doc:`interface` gives the rules in full.
+
 Fabric stop and sockets
 -----------------------
 
@@ -103,25 +208,52 @@ Fabric stop and sockets
 Power
 -----
 
-The grid runs M1 and M2 rails, M5 straps north-south over the macros,
-and M6 and M7 straps, which take 21.2%, 19.1% and 28.7% of their tracks
-(limits 20% on M6 and 30% on M7). The block expects the chip's power
-bumps as a 25 µm array over it, VDD and VSS alternating, each landing on
-every M7 strap of its rail under its pad. ``signoff/home_agent.power.toml``
-lists the feed points that sign-off uses, and ``make power-sources``
-writes them from the floorplan.
+The grid runs M1 and M2 rails along the rows, M5 straps north-south
+(also over the macros, down to their M4 supply pins), and M6 and M7
+straps. The block expects the chip's power bumps as a 25 µm array over
+it, VDD and VSS alternating, each landing on every M7 strap of its rail
+under its pad: 50 feed points for each rail, listed in
+``signoff/home_agent.power.toml`` (``make power-sources`` writes them
+from the floorplan).
+
+Track share under supply wires, from the routed DEF of run 09c
+(``grid_ir.txt`` of the views, ``scripts/grid_share.py``'s measure):
+
+=====  =======  ===========  ==========================================
+layer  share    limit        what
+=====  =======  ===========  ==========================================
+M1     23.5%                 rails along the rows, across the tracks
+M2     12.6%                 rails along the rows
+M3     2.1%                  via landings only
+M4     0.0%
+M5     21.2%                 0.216 µm straps, a pair every 2.7 µm
+M6     19.1%    20%          0.416 µm straps, a pair every 5.4 µm
+M7     28.7%    30%          0.60 µm straps, a pair every 4.86 µm
+=====  =======  ===========  ==========================================
 
 The requirement allows 3% static drop per rail, measured from the bump
 points on M7. The stack ends at M7 and the bumps land on the block's own
 straps, so no grid of the chip lies between the bumps and the block: the
 block's figure is the whole on-die drop from the bumps to its cells, and
 it is held to the 3% alone. The drop ahead of the bumps (package and
-bumps) is the chip's to budget and is not part of this figure. Sign-off
-measured 15.9 mV on VDD (2.26% of 0.7 V) and 16.0 mV on VSS (2.29%)
-inside the block at the workload's 68.7 mW (run 09c), so each rail keeps
-at least 0.71% of its 3%; the worst point of each rail lies on a write-data register file in the
-macro row. (Earlier notes added the chip's drop ahead of the bumps to
-the block's and left the chip 0.17%; that reading is withdrawn.)
+bumps) is the chip's to budget and is not part of this figure. (Earlier
+notes added the chip's drop ahead of the bumps to the block's and left
+the chip 0.17%; that reading is withdrawn.)
+
+Sign-off's static drop on run 09c's layout, at the typical corner
+(0.7 V), at the 68.7 mW of the bench's workload run on the final netlist
+without cell delays; the register files draw 4.44 to 4.47 mW each by
+their Liberty view:
+
+=====  ========  =====  ==============================================
+rail   drop      share  worst place
+=====  ========  =====  ==============================================
+VDD    15.9 mV   2.26%  write-data register file 1, (23.8, 19.1) µm
+VSS    16.0 mV   2.29%  write-data register file 0, (6.3, 18.7) µm
+=====  ========  =====  ==============================================
+
+The logic above the macro row sees at most 12.4 mV (VDD) and 10.5 mV
+(VSS). Each rail keeps at least 0.71% of its 3%.
 
 Hand-off views
 --------------
@@ -135,11 +267,81 @@ SPEF for each corner, the netlist, the SDC, the pin order by edge
 stack itself comes from ``scripts/derive_stack.py``, which removes only
 M8, M9 and their vias from the kit's technology view.
 
-Test
+Scan
 ----
 
-Scan has 18 chains, 16 on uclk (``scan_in[15:0]``) and 2 on rclk
-(``scan_in[17:16]``). No chain mixes clocks. The scan flops have only an
-inverted output, so a chain inverts at every flop. ``make scan-sim``
-shifts a pattern through every chain of a netlist and reports each
-chain's length and inversion count.
+Scan has 18 chains: chains 0 to 15 on uclk (807 or 808 flops each,
+``scan_in[15:0]`` to ``scan_out[15:0]``) and chains 16 and 17 on rclk
+(322 flops each), 13,569 flops in all. No chain mixes clocks. The scan
+flops have only an inverted output, so a chain inverts at every flop.
+``scan_en`` at 1 selects the shift path in both domains; it is a port
+with the test budget of 25% of the 10 ns shift period, and it reaches
+every flop through its own buffer tree. Both clocks shift at 100 MHz.
+
+``home_agent.scan_chains.txt`` of the views gives each chain's flops in
+order from ``scan_in``. The chains are stitched by place after global
+placement and regrouped by clock leaf once the trees stand, so their
+order follows the layout, not the RTL. ``make scan-sim`` shifts a
+pattern through every chain of a netlist and reports each chain's length
+and inversion count.
+
+Register files
+--------------
+
+The eight ``fakeregfile_128x64`` macros come with a typical view only
+(Liberty, LEF and a behavioural model). What rests on it:
+
+- Timing at SS and FF uses the typical view with a 10% derate, early and
+  late, so every path to or from a macro pin is an estimate (sign-off
+  says so at each run). Their input setup slack at SS is +180 ps or
+  more and their input hold slack at FF +16.5 ps or more (run 09); their
+  50 ps hold and 218 ps clock-to-output are the same at every corner.
+- Power and the static drop take the view's internal power, 4.45 mW a
+  macro on the workload, more than the 2 mW that the requirement gives
+  for an SRAM macro.
+- LVS sees each macro as its LEF pins; the kit has no LVS deck in any
+  case, and sign-off traced metal and vias to the pins.
+- A real memory with other timing, a different pin place or more power
+  would need the block's clock lift, its hold repair and its grid
+  checked again.
+
+Hand-off views
+--------------
+
+``make views`` writes into ``build/views/``, from the signed-off routed
+database, each timing view in a session of its own:
+
+==============================  ==============================================
+file                            what
+==============================  ==============================================
+``home_agent_func_SS.lib``,     Liberty timing views of the func mode
+``_TT``, ``_FF``
+``home_agent_shift_SS.lib``,    Liberty timing views of the shift mode
+``_FF``
+``home_agent_func.sdc``,        each mode's constraints as the timer holds
+``home_agent_shift.sdc``        them, without driving cells
+``home_agent_SS.spef``,         parasitics of each corner (the kit has one set
+``_TT``, ``_FF``                of extraction rules, so the three agree)
+``home_agent.v``                the routed netlist
+``home_agent.lef``              the LEF abstract on the M1 to M7 stack
+``home_agent.odb``, ``.def``,   the routed database and DEF, the GDS
+``.gds``
+``home_agent.pins.csv``         the pin order along each edge
+``home_agent.scan_chains.txt``  the scan chains' order
+``stack/``                      the stack's technology LEF, RC, tracks and
+                                KLayout files from ``scripts/derive_stack.py``
+``grid_ir.txt``                 track share of every layer and the static
+                                drop of each rail, with their runs
+``clocks_*.txt``,               clock arrival and port slacks per mode and
+``port_margins_*.txt``          corner
+``readback.txt``                each view read back (LEF into the router,
+                                Liberty into the timer, SPEF against the
+                                netlist)
+``port_arcs.txt``               one timing view's port slacks against the
+                                block's own, at SS
+``MANIFEST.txt``                every file with its mode, corner, sha256 and
+                                the commit that built it
+==============================  ==============================================
+
+The stack script removes only M8, M9 and their vias from the kit's
+technology view, so the kit's rules and decks apply.
