@@ -103,6 +103,7 @@ scan shift of its netlist) and the early sign-off run, and ends with one line
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, port registers, feed-through, 80-entry deadlock run |
 | `make tree-checks` | equivalence, feed-through and scan shift of the clock tree stage's netlist |
 | `make closure-report` | hold buffers by class, register-file slacks, instances by stage and the drop by layer, into `build/reports/` |
+| `make views` | the hand-off views by mode and corner, read back, with the grid and drop report and a manifest, into `build/views/` (after `make signoff`) |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` holds every generated file and is never committed.
