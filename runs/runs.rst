@@ -26,6 +26,8 @@ run  what                          commit    stage         WNS        TNS  hold 
 09b  restitched chains, first run  0f42530   sign-off      +109.8 ps  0    +10.0 ps   0           0    FAIL (equiv)
 09c  closure margins, recorded     c52a545   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
 09d  make signoff, clean checkout  7d177c8   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
+10a  release 1.0, make signoff     7e1ae45   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
+10b  release 1.0, --release run    7e1ae45   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
 ===  ============================  ========  ============  =========  ===  =========  ==========  ===  ==============
 
 \* synthesis's own estimate before placement and repair, not a placed
@@ -40,4 +42,4 @@ Records: r01_trial_synthesis.rst, r02_first_placement.rst,
 r03_placement_48_entries.rst, r04_mutants_and_coverage.rst,
 r05_first_routed_pass.rst, r06_routed_and_signed_off.rst,
 r07_signoff_pass.rst, r08_second_review.rst, r09_closure_margins.rst
-(with ``round_trips.csv``).
+(with ``round_trips.csv``), r10_release_1_0.rst.

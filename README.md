@@ -14,7 +14,7 @@ of 800 MHz, with 48 tracker entries and eight 128x64 register-file macros.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run 09 (195.7 x 123.9 µm): the
+The picture shows the routed block of run 09 and release 1.0 (195.7 x 123.9 µm): the
 write-data and read-return macros in MY and R0 pairs along the south
 edge, the ring band along the north edge, fabric pins on the west edge.
 
@@ -26,24 +26,29 @@ plan changed the RTL in three places (the snoop state, the request
 promise and the slot free at RspIWb, run 08), and the outline stayed as
 frozen.
 
-The design is **signed off**. The whole sign-off run with `--record`
-on the layout of commit `c52a545` gave `SIGNOFF PASS home_agent: 28
-passed` in both modes (run 09c), with its figures held to
-`runs/signoff.csv`, and the project's own checks passed on the same
-layout. `make signoff` from a clean checkout of commit `7d177c8`
-rebuilt the block from synthesis and gave the same verdict with its
-record (29 passed, run 09d). Run 09 took the routed block's margins at their
-causes: hold buffers by class (7,770 to 3,931), the clock trunk rule
-that the layout did not follow (removed), and the static drop (2.83% to
-2.29%); `runs/r09_closure_margins.rst` has the record.
+**Release 1.0** is built from commit `7e1ae45`. From a clean checkout
+of that commit, `make signoff` rebuilt the block from synthesis to GDS
+and gave `SIGNOFF PASS home_agent: 29 passed` with its record, then
+`signoff run signoff/home_agent.toml --release` gave `SIGNOFF PASS
+home_agent: 29 passed`, and `make views` wrote and read back the
+hand-off views (run 10, `runs/r10_release_1_0.rst`); CI passed on the
+same commit. The layout is run 09's (commit `c52a545`, recorded in
+`runs/signoff.csv`): run 09 took the routed block's margins at their
+causes, hold buffers by class (7,770 to 3,931), the clock trunk rule
+that the layout did not follow (removed) and the static drop (2.83% to
+2.29%), in `runs/r09_closure_margins.rst`. Every figure below comes from
+that layout; the run that measured it is named.
 
 Still open: two throughput runs that the plan asked for, beyond the
 specification's targets, fall short of 0.5 lines per cycle at a
 128-cycle round trip and stand in `signoff/pending` as listed misses of
-the project's own figures; 2,546 hold buffers remain on the port-input
-registers (the input budgets' minimum of 0 at the mean clock arrival with
-the 15 ps margin); three mutants survive; the register files have a
-typical-only view; the kit has no LVS deck.
+the project's own figures. Weaknesses still listed: 2,546 hold buffers
+remain on the port-input registers (the input budgets' minimum of 0 at
+the mean clock arrival with the 15 ps margin); three mutants survive;
+the register files have a typical-only view, so their paths are
+estimates; the kit has no LVS deck; the Liberty views are 18 to 26 ps
+optimistic at the outputs (`doc/integration.rst`); the drop was signed
+off for R0 with one offset of the bump array.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -90,7 +95,7 @@ It runs the bench and mutants through the sign-off command, synthesis
 and placement with the floorplan check, the equivalence proof of the
 placed netlist, the tree stage's checks (equivalence, feed-through and
 scan shift of its netlist) and the early sign-off run, and ends with one line
-`ci: N passed, N failed`. It takes about 16 minutes on 15 cores.
+`ci: N passed, N failed`. It takes about 11 minutes on 15 cores.
 
 | target | what it does |
 |---|---|
