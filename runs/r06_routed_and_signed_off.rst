@@ -68,7 +68,8 @@ Not done or not met in this pass:
 
 - The trunk rule (double width and spacing) was assigned to the clock
   trunks, but the router wrote most of their wire at minimum width and
-  warned so (DRT-9973). Skew and slew pass without it.
+  warned so (the message is in ``tools/README.rst``). Skew and slew
+  pass without it; run 09 took the rule out.
 - The ECO stage ran and found nothing to repair, so its repair branch is
   still untried on a real miss.
 - No LVS deck exists for the kit. Sign-off traced the GDS's metal and
