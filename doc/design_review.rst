@@ -210,3 +210,64 @@ Two had been handled already, and now have tests of their own.
        the line then comes from the writeback.
      - ``make deep-table`` (80 entries, ``+test=deep``), message model
        mutant 2.
+
+Release 1.1
+-----------
+
+The change of release 1.1, a RdShared or RdOwn that reads an invalid
+directory code answered with Err instead of handled as I, was reviewed
+in the same way from the requirements, the plan, the interface page and
+the RTL patch (``eco/rtl.patch``). Its cases were worked by hand through
+the resolver's R1 to R3 stages, the slot free lists, the entry chain and
+the counters. The RTL change held in every case worked. The findings are
+in the specification around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - A line whose code is invalid can never be read again. Release 1.0
+       wrote a valid code back at the first read. Now only a WbMtoI
+       writes one, so a requester that retries on Err loops, and the
+       dirty data of a corrupted O line has no legal way to memory.
+     - medium
+     - Stated in the interface page. A read does not repair the code,
+       every later read or WbOtoI of the line gets Err until a WbMtoI
+       writes I, and the chip takes an Err on a read as an
+       uncorrectable directory error of the line, without retry. No
+       repair request is added, since that needs its own protocol
+       change.
+     - ``+test=directed +case=5`` (in the directed run): a read queued
+       behind each errored read also gets Err and finds the code
+       unchanged, and a WbMtoI queued behind gets CmpWb and leaves I.
+   * - 17
+     - The requester's state after an Err that it did not cause was not
+       given. The O owner of a corrupted line that sends RdOwn gets Err
+       and may drop the only dirty copy or take M beside a sharer.
+     - medium
+     - Requester rule added: a read answered with Err grants nothing,
+       the requester keeps the state it had and does not send the read
+       again. The held-snoop rule also ends on Err.
+     - The block's side, no write and the code unchanged, in
+       ``+test=directed +case=5``. The testbench's agents keep no cache
+       state, so the requester's side is not simulated.
+   * - 18
+     - The ID register still reads version 1 (0x48410130), so software
+       cannot tell release 1.0 from 1.1.
+     - low
+     - None. The ID is a constant folded into the configuration read
+       logic of the frozen netlist, and the ECO is kept to the change.
+       The interface page states that both releases read the same ID.
+     - Configuration rows of the directed run read 0x48410130.
+   * - 19
+     - The patch's comment in the resolver strung two clauses and
+       described the replaced behaviour.
+     - low
+     - Rewritten in the patch.
+     - Not a test item.

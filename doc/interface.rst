@@ -8,8 +8,9 @@ recorded holders over the inter-socket link, merges their responses and
 writes the line back with the new directory when needed. A 320-bit ring
 bus passes through the block on its own clock.
 
-This page states what is seen at the ports and registers. It is the
-reference for the testbench and the reference model in ``model/``.
+This page states what is seen at the ports and registers in release
+1.1. It is the reference for the testbench and the reference model in
+``model/``.
 
 Conventions
 -----------
@@ -160,7 +161,8 @@ code  name      meaning
 1     CmpOwn    owner upgrade granted (O to M), no data
 2     CfgRdAck  register read, data in ``fab_rsp_cfg_data``
 3     CfgWrAck  register write done
-4     Err       protocol error; the request had no effect on the directory
+4     Err       protocol error or untrusted directory, no effect on the
+                directory, and a read gets no line and no grant
 ====  ========  =============================================================
 
 Snoop responses on ``snp_rsp_op``:
@@ -201,9 +203,22 @@ bits 5:0          state                    codes  meaning
 ================  =======================  =====  =============================
 
 The other 12 codes (``000001`` to ``000111``, ``0011xx``, ``010000``) are
-invalid. An invalid code read from memory counts as a protocol error and
-is handled as I. An invalid code that also leads to an Err row counts as
-two protocol errors.
+invalid. A RdShared or RdOwn that reads an invalid code from memory is
+answered with Err, as in the Err rows under Transactions, and counts two
+protocol errors. A WbOtoI that reads one takes its own Err row and also
+counts two. WbMtoI does not read the directory.
+
+Both errors of a read are counted at the same edge. A WbOtoI whose data
+comes after its directory counts one at each of its two passes.
+
+A read does not repair an invalid code. Every later RdShared, RdOwn or
+WbOtoI of the line is answered with Err in the same way, until a WbMtoI
+writes I. The chip must therefore take an Err on a read as an
+uncorrectable directory error of that line and must not retry the read.
+
+Release 1.0 handles an invalid code read by RdShared or RdOwn as I. The
+read then completes as from I, writes the new directory and counts one
+protocol error. The ID register reads the same in both releases.
 
 A snoop goes only to recorded holders other than the requester whose bit
 in SNOOP_EN is 1. A holder that is not snooped is handled as if it had
@@ -235,6 +250,8 @@ RdOwn       M{A} or O{A; V}, A≠R   SnpInv to A and V      see merge         rd
 RdOwn       O{R; V}                SnpInv to V            none              CmpOwn
 RdShared    M{R} or O{R; V}        none                   none              Err
 RdOwn       M{R}                   none                   none              Err
+RdShared    invalid code           none                   none              Err
+RdOwn       invalid code           none                   none              Err
 WbMtoI      not read               none                   none              CmpWb
 WbOtoI      O{R; V}                none                   none              CmpWb
 WbOtoI      any other              none                   none              Err
@@ -338,8 +355,8 @@ The block relies on these rules, and the testbench's agents keep them.
   ordered with snoops on ``snp_``. A snoop can reach a socket before a
   line or completion that the block transferred to that socket earlier.
 - A socket that receives a snoop while its own read of the line is
-  outstanding holds its answer until that read's line or CmpOwn has
-  arrived, if ``snp_req_state`` is M and the read is RdOwn. The block
+  outstanding holds its answer until that read's line, CmpOwn or Err
+  has arrived, if ``snp_req_state`` is M and the read is RdOwn. The block
   has then granted the line, and the snoop belongs to a later request.
   In every other case the socket answers at once from its present
   state, because the snoop may belong to a request ahead of its own
@@ -348,6 +365,8 @@ The block relies on these rules, and the testbench's agents keep them.
   caching it.
 - A caching agent sends no writeback of a line while its own read of
   that line is outstanding.
+- A read answered with Err grants nothing. The requester keeps its copy
+  in the state it had before the read and does not send the read again.
 - The block retires an entry only after its completion has
   transferred, so a snoop of a later request is never sent before it.
 - The memory controller takes commands while its read returns wait for

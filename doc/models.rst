@@ -168,6 +168,15 @@ Pipeline model:
 - the one-cycle ready promise: the request source sees the ready of the
   same cycle.
 
+Neither model reaches an invalid directory code, so release 1.1, which
+answers a read of such a code with Err instead of handling it as I,
+leaves both unchanged. The message model keeps the 6-bit code, but
+memory starts at I and is written only with codes of valid MOSI states.
+A read return with any other code fails the assertion "invalid directory
+code in memory", and the Err rows are ``error`` statements because the
+modelled agents keep the requester rules. The pipeline model holds no
+directory at all.
+
 Decisions
 ---------
 
