@@ -16,6 +16,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/murphi/model.mk
 include tests/checks.mk
+include eco/eco.mk
 
 SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml

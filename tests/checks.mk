@@ -54,19 +54,23 @@ feedthrough:
 # the top and the bench constants with N_ENTRIES changed.
 DEEP_DIR     ?= $(CHECKS_DIR)/deep
 DEEP_ENTRIES ?= 80
-DEEP_SOURCES  = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-DEEP_FILES    = $(patsubst rtl/home_agent.sv,$(DEEP_DIR)/home_agent.sv,$(patsubst tb/ha_bench_pkg.sv,$(DEEP_DIR)/ha_bench_pkg.sv,$(DEEP_SOURCES)))
+DEEP_PLUSARGS ?= +test=deep
+DESIGN_JSON   ?= design.json
+DEEP_SOURCES  = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+DEEP_TOP      = $(filter %rtl/home_agent.sv,$(DEEP_SOURCES))
+DEEP_CONSTS   = $(filter %tb/ha_bench_pkg.sv,$(DEEP_SOURCES))
+DEEP_FILES    = $(patsubst $(DEEP_TOP),$(DEEP_DIR)/home_agent.sv,$(patsubst $(DEEP_CONSTS),$(DEEP_DIR)/ha_bench_pkg.sv,$(DEEP_SOURCES)))
 
 .PHONY: deep-table
 deep-table:
 	@mkdir -p $(DEEP_DIR)
-	@sed 's/\(parameter int N_ENTRIES = \)48\b/\1$(DEEP_ENTRIES)/' rtl/home_agent.sv > $(DEEP_DIR)/home_agent.sv
-	@sed 's/\(localparam int N_ENTRIES *= \)48;/\1$(DEEP_ENTRIES);/' tb/ha_bench_pkg.sv > $(DEEP_DIR)/ha_bench_pkg.sv
+	@sed 's/\(parameter int N_ENTRIES = \)48\b/\1$(DEEP_ENTRIES)/' $(DEEP_TOP) > $(DEEP_DIR)/home_agent.sv
+	@sed 's/\(localparam int N_ENTRIES *= \)48;/\1$(DEEP_ENTRIES);/' $(DEEP_CONSTS) > $(DEEP_DIR)/ha_bench_pkg.sv
 	@grep -q 'parameter int N_ENTRIES = $(DEEP_ENTRIES)$$' $(DEEP_DIR)/home_agent.sv \
 	  || { echo "deep-table: N_ENTRIES = 48 not found in rtl/home_agent.sv"; exit 1; }
 	@grep -q 'localparam int N_ENTRIES *= $(DEEP_ENTRIES);' $(DEEP_DIR)/ha_bench_pkg.sv \
 	  || { echo "deep-table: N_ENTRIES = 48 not found in tb/ha_bench_pkg.sv"; exit 1; }
 	$(MAKE) --no-print-directory -f tools/tools.mk sim SIM_DIR=$(DEEP_DIR) SIM_NAME=run \
-	  SIM_FILES="$(DEEP_FILES)" SIM_PLUSARGS=+test=deep
+	  SIM_FILES="$(DEEP_FILES)" SIM_PLUSARGS="$(DEEP_PLUSARGS)"
 	@tail -1 $(DEEP_DIR)/run/sim.log | grep -qx 'BENCH PASS' \
 	  || { echo "deep-table: the run did not end with BENCH PASS, see $(DEEP_DIR)/run/sim.log"; exit 1; }

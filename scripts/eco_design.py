@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+"""Write the design description of a patched copy of the sources."""
+
+import argparse
+import json
+import os
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design", help="design.json of the released design")
+    parser.add_argument("copy", help="folder that holds the patched copy, relative to the project")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="added to every bench run")
+    args = parser.parse_args()
+
+    with open(args.design) as handle:
+        design = json.load(handle)
+
+    def moved(path):
+        copied = os.path.join(args.copy, path)
+        if not os.path.exists(copied):
+            sys.exit(f"eco_design: {copied} is not in the patched copy")
+        return copied
+
+    design["files"] = [moved(path) for path in design["files"]]
+    design["inc"] = [moved(path) for path in design["inc"]]
+    bench = design["bench"]
+    bench["files"] = [moved(path) for path in bench["files"]]
+    bench["inc"] = [moved(path) for path in bench["inc"]]
+    bench["data"] = [moved(path) for path in bench["data"]]
+    if args.plusarg:
+        bench["plusargs"] = [" ".join([run] + args.plusarg) for run in bench["plusargs"]]
+    design["model"] = moved(design["model"])
+
+    with open(args.out, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+
+
+if __name__ == "__main__":
+    main()
