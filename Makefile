@@ -83,16 +83,33 @@ floorplan: synth
 # back, each writes its Liberty view, the slow sessions write their mode's
 # SDC, and the func session at SS writes the LEF abstract and the netlist.
 # Then the routed database, DEF and GDS, the pin order, the scan chains, the
-# stack, the grid and drop report, the read-back, the port-arc comparison
-# and a manifest.
-VIEWS_DIR      ?= build/views
-VIEW_SESSIONS  ?= func:SS func:TT func:FF shift:SS shift:FF
-VIEW_ARC_PORTS ?= fab_req_addr[0]:uclk fab_wdat_data[0]:uclk mc_rdat_data[0]:uclk snp_rsp_data[0]:uclk \
-  ring_in_data[0]:rclk fab_rdat_data[0]:uclk mc_cmd_addr[0]:uclk snp_req_addr[0]:uclk ring_out_data[0]:rclk
-VIEW_SIGNOFF   ?= $(SIGNOFF_OUT)-full
+# stack, the grid and drop report, the read-back, the port arcs of every
+# view against the block and a manifest. The manifest is written whatever
+# the port arcs show, so that a failing port_arcs.txt stays with the views
+# it judged.
+VIEWS_DIR          ?= build/views
+VIEW_SESSIONS      ?= func:SS func:TT func:FF shift:SS shift:FF
+VIEW_SIGNOFF       ?= $(SIGNOFF_OUT)-full
+VIEW_ARC_SESSIONS  ?= $(VIEW_SESSIONS)
+# In ps. Optimism is held to twice the largest error of the views' load
+# tables at the outputs. Pessimism only costs the chip margin, and the shift
+# views ask up to 11.1 ps more at three ports (runs/r12), so it is bounded
+# just above that, to catch any growth.
+VIEW_ARC_TOLERANCE ?= 2.0
+VIEW_ARC_PESSIMISM ?= 12.0
 
-.PHONY: views
-views: final
+# make views writes release 1.1's, from the ECO's layout and sign-off run.
+# view-files takes any layout folder and its last stage.
+VIEW_STAGE ?= 8_eco
+VIEW_NAME  ?= $(TOP)
+export VIEW_STAGE
+
+.PHONY: views view-files
+views: eco-final
+	$(MAKE) --no-print-directory view-files PNR_DIR=$(ECO_PNR_DIR) VIEW_STAGE=9_eco \
+	  VIEW_SIGNOFF=$(SIGNOFF_OUT)-eco VIEW_NAME=$(TOP)_eco
+
+view-files:
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/stack
 	@for session in $(VIEW_SESSIONS); do \
 	  mode=$${session%%:*}; corner=$${session##*:}; \
@@ -101,7 +118,7 @@ views: final
 	    > $(VIEWS_DIR)/views_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
 	done
-	cp $(PNR_DIR)/8_eco.odb $(VIEWS_DIR)/$(TOP).odb
+	cp $(PNR_DIR)/$(VIEW_STAGE).odb $(VIEWS_DIR)/$(TOP).odb
 	cp $(PNR_DIR)/final.def $(VIEWS_DIR)/$(TOP).def
 	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
 	cp $(STACK_FILES) $(VIEWS_DIR)/stack/
@@ -112,7 +129,7 @@ views: final
 	{ echo "# chain, place from scan_in, flop (scripts/scan_shift.py on $(TOP).v)"; \
 	  cat $(CHECKS_DIR)/views_scan/chains.txt; } > $(VIEWS_DIR)/$(TOP).scan_chains.txt
 	$(PYTHON) scripts/grid_ir_report.py --def $(PNR_DIR)/final.def --signoff $(VIEW_SIGNOFF) \
-	  --sources signoff/$(TOP).power.toml --record runs/signoff.csv > $(VIEWS_DIR)/grid_ir.txt \
+	  --sources signoff/$(TOP).power.toml --record runs/signoff.csv --name $(VIEW_NAME) > $(VIEWS_DIR)/grid_ir.txt \
 	  || { cat $(VIEWS_DIR)/grid_ir.txt; exit 1; }
 	@for kind in lef liberty spef; do \
 	  READBACK_KIND=$$kind VIEWS_DIR=$(VIEWS_DIR) STACK_DIR=$(STACK_DIR) FLOW_HOME=$(FLOW_HOME) \
@@ -120,13 +137,31 @@ views: final
 	    || { tail -20 $(VIEWS_DIR)/readback_$$kind.log; exit 1; }; \
 	done
 	grep -h '^readback:' $(VIEWS_DIR)/readback_*.log > $(VIEWS_DIR)/readback.txt
-	@for of in block model; do \
-	  PORT_ARCS_OF=$$of PORT_ARCS_PORTS="$(VIEW_ARC_PORTS)" PORT_ARCS_CORNER=SS VIEWS_DIR=$(VIEWS_DIR) \
-	    STACK_DIR=$(STACK_DIR) FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(PNR_DIR) \
-	    $(PNR) scripts/port_arcs.tcl > $(VIEWS_DIR)/port_arcs_$$of.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/port_arcs_$$of.log; exit 1; }; \
+	@cat $(VIEWS_DIR)/readback.txt
+	@status=0; \
+	$(MAKE) --no-print-directory view-arcs || status=1; \
+	$(PYTHON) scripts/views_manifest.py $(VIEWS_DIR) --out $(VIEWS_DIR)/MANIFEST.txt || status=1; \
+	exit $$status
+
+# PORT ARCS OF THE VIEWS
+# Each view and the block are timed in sessions of their own under the same
+# bare constraints. port_arcs.txt begins with the largest difference of each
+# mode and corner and the verdict, and goes on with every port.
+VIEW_ARC_LOGS = $(foreach session,$(VIEW_ARC_SESSIONS),$(foreach of,block model, \
+  $(VIEWS_DIR)/port_arcs_$(of)_$(subst :,_,$(session)).log))
+
+.PHONY: view-arcs
+view-arcs:
+	@rm -f $(VIEWS_DIR)/port_arcs.txt $(VIEWS_DIR)/port_arcs_*.log
+	@for session in $(VIEW_ARC_SESSIONS); do \
+	  mode=$${session%%:*}; corner=$${session##*:}; \
+	  for of in block model; do \
+	    log=$(VIEWS_DIR)/port_arcs_$${of}_$${mode}_$$corner.log; \
+	    $(PNR_ENV) PORT_ARCS_OF=$$of PORT_ARCS_MODE=$$mode PORT_ARCS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	      $(PNR) scripts/port_arcs.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep -h '^port_arcs: done' $$log | sed "s/^port_arcs:/port_arcs: $$of $$mode at $$corner/"; \
+	  done; \
 	done
-	$(PYTHON) scripts/port_arcs.py $(VIEWS_DIR)/port_arcs_block.log $(VIEWS_DIR)/port_arcs_model.log \
-	  > $(VIEWS_DIR)/port_arcs.txt || { cat $(VIEWS_DIR)/port_arcs.txt; exit 1; }
-	$(PYTHON) scripts/views_manifest.py $(VIEWS_DIR) --out $(VIEWS_DIR)/MANIFEST.txt
-	@cat $(VIEWS_DIR)/readback.txt $(VIEWS_DIR)/port_arcs.txt
+	@$(PYTHON) scripts/port_arcs.py --tolerance $(VIEW_ARC_TOLERANCE) \
+	  --pessimism $(VIEW_ARC_PESSIMISM) $(VIEW_ARC_LOGS) > $(VIEWS_DIR)/port_arcs.txt; \
+	status=$$?; sed '/^$$/q' $(VIEWS_DIR)/port_arcs.txt; exit $$status

@@ -19,7 +19,7 @@ set ::views_without_drivers 1
 set ::clock_tree_built 1
 
 read_libraries
-read_db [file join $results_dir 8_eco.odb]
+read_db [file join $results_dir $::env(VIEW_STAGE).odb]
 read_constraints
 set_derates
 
@@ -37,6 +37,9 @@ if {$view_mode eq "func"} {
 }
 
 # TIMING VIEW
+# The writer puts the session's derates into the setup and hold arcs only.
+# The clock-to-output arcs and clock-tree paths stay nominal, and the chip
+# must derate them as cell delays, without -cell_check on this cell.
 write_timing_model -corner $view_corner -library_name ${design}_${view_mode}_$view_corner \
   [file join $views_dir ${design}_${view_mode}_$view_corner.lib]
 

@@ -1,133 +1,155 @@
-# Port timing of the block, or of its Liberty view, under the same bare
-# constraints, one session each:
-#   PORT_ARCS_OF=block  the routed database with its SPEF, derated 5%
-#                       (10% on the register files), as the views session
-#   PORT_ARCS_OF=model  the Liberty view alone, in a wrapper of the block
-# Both sessions set only the clocks (propagated in the block), a zero
-# input or output delay at each port named in PORT_ARCS_PORTS and the 5 fF
-# output load; neither has a driving cell. For each port the session
-# prints the setup and the hold slack of the worst path through it, so
-# that the difference of the two sessions is the view's error.
-# Environment: PORT_ARCS_OF, PORT_ARCS_PORTS (port:clock pairs),
-# PORT_ARCS_CORNER, VIEWS_DIR, STACK_DIR, FLOW_HOME, RESULTS_DIR (block).
+source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
 
 proc fail {message} {
   puts stderr "port_arcs: FAIL, $message"
   exit 1
 }
-foreach name {PORT_ARCS_OF PORT_ARCS_PORTS PORT_ARCS_CORNER VIEWS_DIR STACK_DIR FLOW_HOME} {
+
+# SESSION
+# PORT_ARCS_OF is block (the routed database with the corner's SPEF) or
+# model (the Liberty view alone, in a wrapper of the block).
+foreach name {PORT_ARCS_OF PORT_ARCS_MODE PORT_ARCS_CORNER VIEWS_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
 set of $::env(PORT_ARCS_OF)
+set mode $::env(PORT_ARCS_MODE)
 set corner $::env(PORT_ARCS_CORNER)
-set views $::env(VIEWS_DIR)
-set platform [file join $::env(FLOW_HOME) platforms asap7]
-set design home_agent
-set periods {uclk 1250 rclk 1000}
-
-proc kit_liberty {corner} {
-  set files {}
-  foreach vt {LVT RVT SLVT} {
-    foreach {group date suffix} {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz SIMPLE 211120 .lib.gz SEQ 220123 .lib} {
-      lappend files [file join $::platform lib NLDM asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date$suffix]
-    }
-  }
-  lappend files [file join $::platform lib NLDM fakeregfile_128x64.lib]
-  return $files
+if {$of ni {block model} || $mode ni {func shift}} {
+  fail "unknown session $of $mode"
 }
+set views [file normalize $::env(VIEWS_DIR)]
+set library ${design}_${mode}_$corner
+set view [file join $views $library.lib]
+if {![file isfile $view]} {
+  fail "missing $view"
+}
+set start [clock seconds]
 
-switch -- $of {
-  block {
-    foreach path [kit_liberty $corner] {
-      read_liberty $path
-    }
-    read_db [file join $::env(RESULTS_DIR) 8_eco.odb]
-    read_spef [file join $views ${design}_$corner.spef]
+# DESIGN
+if {$of eq "block"} {
+  set spef [file join $views ${design}_$corner.spef]
+  if {![file isfile $spef]} {
+    fail "missing $spef"
   }
-  model {
-    set lib [file join $views ${design}_func_$corner.lib]
-    if {![file isfile $lib]} {
-      fail "missing $lib"
-    }
-    read_liberty $lib
-    # A wrapper with the block as one instance and every port brought out.
-    set wrapper [file join $views port_arcs_wrapper.v]
-    set cell [get_lib_cells ${design}_func_$corner/$design]
-    set names {}
-    foreach pin [get_lib_pins -of_objects $cell] {
-      set name [get_name $pin]
-      regsub {\[\d+\]$} $name {} bus
-      dict set names $bus 1
-    }
-    # Bus widths from the view's pins.
-    set widths [dict create]
-    foreach pin [get_lib_pins -of_objects $cell] {
-      set name [get_name $pin]
-      if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
-        if {![dict exists $widths $bus] || $bit > [dict get $widths $bus]} {
-          dict set widths $bus $bit
-        }
+  set ::corners [list $corner]
+  read_libraries
+  read_db [file join $results_dir $::env(VIEW_STAGE).odb]
+  read_spef -corner $corner $spef
+  # Read only for its arcs, which give each port its clock.
+  read_liberty $view
+} else {
+  read_liberty $view
+  set cell [get_lib_cells -quiet $library/$design]
+  if {$cell eq ""} {
+    fail "$view holds no cell $design"
+  }
+  set buses [dict create]
+  set scalars [dict create]
+  foreach pin [get_lib_pins -of_objects $cell] {
+    set name [get_name $pin]
+    set direction [expr {[get_property $pin direction] eq "output" ? "output" : "input"}]
+    if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+      if {![dict exists $buses $bus] || $bit > [lindex [dict get $buses $bus] 1]} {
+        dict set buses $bus [list $direction $bit]
       }
+    } else {
+      dict set scalars $name $direction
     }
-    set channel [open $wrapper w]
-    puts $channel "module wrapper ([join [dict keys $names] {, }]);"
-    foreach pin [get_lib_pins -of_objects $cell] {
-      set name [get_name $pin]
-      if {[regexp {\[} $name]} continue
-      puts $channel "  [expr {[get_property $pin direction] eq "output" ? "output" : "input"}] $name;"
-    }
-    dict for {bus msb} $widths {
-      set pin [get_lib_pins ${design}_func_$corner/$design/${bus}\[0\]]
-      puts $channel "  [expr {[get_property $pin direction] eq "output" ? "output" : "input"}] \[$msb:0\] $bus;"
-    }
-    puts $channel "  $design u_block ([join [lmap bus [dict keys $names] {format .%s(%s) $bus $bus}] {, }]);"
-    puts $channel "endmodule"
-    close $channel
-    read_verilog $wrapper
-    link_design wrapper
   }
-  default {
-    fail "unknown PORT_ARCS_OF $of"
+  set names [concat [dict keys $scalars] [dict keys $buses]]
+  set wrapper [file join $views port_arcs_wrapper.v]
+  set channel [open $wrapper w]
+  puts $channel "module wrapper ([join $names {, }]);"
+  dict for {name direction} $scalars {
+    puts $channel "  $direction $name;"
   }
+  dict for {bus range} $buses {
+    lassign $range direction msb
+    puts $channel "  $direction \[$msb:0\] $bus;"
+  }
+  puts $channel "  $design u_block ([join [lmap name $names {format .%s(%s) $name $name}] {, }]);"
+  puts $channel "endmodule"
+  close $channel
+  read_verilog $wrapper
+  link_design wrapper
 }
 
+# PORT CLOCKS FROM THE VIEW
+set periods [dict get {func {uclk 1250 rclk 1000} shift {uclk 10000 rclk 10000}} $mode]
+set port_clock [dict create]
+foreach arc [get_timing_edges -of_objects [get_lib_cells $library/$design]] {
+  if {![regexp {^\S+ (\S+) -> (\S+)$} [get_property $arc full_name] -> from to]} {
+    fail "unread arc [get_property $arc full_name]"
+  }
+  if {![dict exists $periods $from] || [dict exists $periods $to]} continue
+  if {[dict exists $port_clock $to] && [dict get $port_clock $to] ne $from} {
+    fail "$to has arcs from both clocks"
+  }
+  dict set port_clock $to $from
+}
+if {[dict size $port_clock] == 0} {
+  fail "$view has no port arcs"
+}
+
+# BARE CONSTRAINTS
 dict for {clock period} $periods {
   create_clock -name $clock -period $period [get_ports $clock]
 }
-# Propagated in both: the view carries the tree's insertion delay as its
-# clock pins' clock-tree path, which the timer adds only to a propagated
-# clock.
+# Propagated in both sessions. With an ideal clock the timer takes the
+# view's clock-tree path off its arcs, which already hold the insertion
+# delay.
 set_propagated_clock [all_clocks]
 if {$of eq "block"} {
-  set_timing_derate -early 0.95
-  set_timing_derate -late 1.05
-  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
-  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+  set_derates
+} else {
+  # The view holds the block's derates in its setup and hold arcs but has
+  # nominal clock-to-output arcs. Derate it as the chip will, on delays
+  # only: that scales the output arcs and leaves the checks as written.
+  set_timing_derate -early [expr {1.0 - $ocv_derate}]
+  set_timing_derate -late [expr {1.0 + $ocv_derate}]
 }
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
 set_load 5 [all_outputs]
+# The mode's SDC takes the resets' hold checks out, so the view has none.
+set_false_path -hold -from [get_ports {urst_n rrst_n}]
 
-puts "port_arcs: $of at $corner, slacks in ps"
-foreach entry $::env(PORT_ARCS_PORTS) {
-  lassign [split $entry :] port clock
-  set object [get_ports $port]
-  if {$object eq ""} {
-    fail "no port $port"
-  }
-  if {[get_property $object direction] eq "input"} {
-    set_input_delay 0 -clock $clock $object
-    set from [list -from $object]
-  } else {
-    set_output_delay 0 -clock $clock $object
-    set from [list -to $object]
-  }
-  foreach {kind delay} {setup max hold min} {
-    set slacks [lmap path [find_timing_paths {*}$from -path_delay $delay] {get_property $path slack}]
-    if {[llength $slacks] == 0} {
-      fail "no $kind path through $port"
+# PORT DELAYS
+# A port without an arc in the view is timed on both clocks, so that a
+# path of the block's that the view lacks shows up.
+set ports {}
+foreach direction {input output} {
+  foreach port [get_ports -filter "direction == $direction" *] {
+    set name [get_name $port]
+    if {[dict exists $periods $name]} continue
+    if {[dict exists $port_clock $name]} {
+      set clocks [dict get $port_clock $name]
+    } else {
+      set clocks [dict keys $periods]
     }
-    puts [format "arc %s %s %.1f" $port $kind [tcl::mathfunc::min {*}$slacks]]
+    foreach clock $clocks {
+      if {$direction eq "input"} {
+        set_input_delay 0 -clock $clock -add_delay $port
+      } else {
+        set_output_delay 0 -clock $clock -add_delay $port
+      }
+    }
+    lappend ports $name $direction [expr {[llength $clocks] == 1 ? $clocks : "-"}]
   }
 }
+
+# SLACKS
+puts "port_arcs: $of $mode at $corner, [dict size $port_clock] ports with arcs, slacks in ps"
+foreach {name direction clock} $ports {
+  set through [expr {$direction eq "input" ? "-from" : "-to"}]
+  foreach {kind delay} {setup max hold min} {
+    set slacks [lmap path [find_timing_paths $through [get_ports $name] -path_delay $delay] {get_property $path slack}]
+    if {[llength $slacks] == 0} {
+      puts "none $name $clock $kind"
+    } else {
+      puts [format "arc %s %s %s %.2f" $name $clock $kind [tcl::mathfunc::min {*}$slacks]]
+    }
+  }
+}
+puts "port_arcs: done in [expr {[clock seconds] - $start}] s"
