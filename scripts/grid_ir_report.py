@@ -75,12 +75,29 @@ def rail_figures(signoff_dir, net):
             "pct": float(pct.group(1)), "ground": ground, "worst": worst}
 
 
+def solved_power(signoff_dir, net):
+    script = os.path.join(signoff_dir, "ir", f"{net}.tcl")
+    try:
+        text = open(script).read()
+    except OSError as error:
+        fail(f"cannot read {script}: {error}")
+    line = re.search(r"^set ::so::watts \[list (.*)\]\s*$", text, re.M)
+    words = re.findall(r'"([^"]*)"', line.group(1)) if line else []
+    if not words or len(words) % 2:
+        fail(f"{script} sets no instance power")
+    try:
+        return {name.replace("\\", ""): float(value) for name, value in zip(words[::2], words[1::2])}
+    except ValueError as error:
+        fail(f"{script} holds an unreadable power: {error}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--signoff", required=True, help="output folder of a whole sign-off run")
     parser.add_argument("--sources", required=True, help="the configuration's power sources (TOML)")
     parser.add_argument("--record", required=True, help="runs/signoff.csv")
+    parser.add_argument("--name", default="home_agent", help="configuration name of the record's rows")
     parser.add_argument("--limit-pct", type=float, default=3.0)
     parser.add_argument("--macro", default="fakeregfile_128x64")
     args = parser.parse_args()
@@ -134,23 +151,39 @@ def main():
     print(f"  power {figures['power_mw']:.1f} mW at the typical corner, from the activity of the bench's")
     print(f"  workload run on the final netlist without cell delays"
           + (f" ({figures['workload_ns']:.0f} ns)" if "workload_ns" in figures else "") + ".")
-    macro_power = []
+    liberty = {}
     instances = os.path.join(args.signoff, "power", "instances.tsv")
     try:
         with open(instances) as handle:
             for row in csv.DictReader(handle, delimiter="\t"):
                 if row["cell"] == args.macro:
-                    macro_power.append(float(row["total_w"]))
+                    liberty[row["instance"]] = float(row["total_w"])
     except (OSError, KeyError, ValueError) as error:
         fail(f"cannot read {instances}: {error}")
-    if not macro_power:
+    if not liberty:
         fail(f"{instances} lists no {args.macro}")
-    print(f"  The {len(macro_power)} register files draw {1000 * min(macro_power):.2f} to "
-          f"{1000 * max(macro_power):.2f} mW each by their Liberty view, more than the 2 mW"
-          if min(macro_power) >= 0.002 else
-          f"  The {len(macro_power)} register files draw {1000 * min(macro_power):.2f} to "
-          f"{1000 * max(macro_power):.2f} mW each by their Liberty view, less than the 2 mW")
-    print("  that the requirement gives for an SRAM macro.")
+
+    # The power table holds Liberty's figure alone. The drop adds the
+    # specification's power per macro on top, so read what it was solved at.
+    solved = solved_power(args.signoff, "VDD")
+    if solved_power(args.signoff, "VSS") != solved:
+        fail("the drop of VDD and VSS was solved at different instance powers")
+    missing = [name for name in liberty if name not in solved]
+    if missing:
+        fail(f"the drop has no power for {missing[0]}")
+    added = [solved[name] - liberty[name] for name in liberty]
+    macros = sum(solved[name] for name in liberty)
+    total = sum(solved.values())
+    if abs(1000 * total - figures["power_mw"]) > 0.001 * figures["power_mw"]:
+        fail(f"the drop was solved at {1000 * total:.2f} mW, not at the {figures['power_mw']:.2f} mW of the power check")
+    span = (f"{1000 * min(added):.2f}" if max(added) - min(added) < 1e-6 else
+            f"{1000 * min(added):.2f} to {1000 * max(added):.2f}")
+    print(f"  The {len(liberty)} register files draw {1000 * min(liberty.values()):.2f} to "
+          f"{1000 * max(liberty.values()):.2f} mW each by their Liberty view on the workload.")
+    print(f"  The drop adds {span} mW to each, as the specification asks for an SRAM macro, so it is solved")
+    print(f"  at {1000 * min(solved[name] for name in liberty):.2f} to {1000 * max(solved[name] for name in liberty):.2f} mW "
+          f"each: {1000 * macros:.2f} mW for the macros and {1000 * (total - macros):.2f} mW for the rest, "
+          f"{1000 * total:.2f} mW in all.")
     for net in ("VDD", "VSS"):
         rail = rail_figures(args.signoff, net)
         value, instance, x, y = rail["worst"]
@@ -180,11 +213,12 @@ def main():
 
     # RECORD
     try:
-        record = {row[1]: row[2] for row in csv.reader(open(args.record)) if len(row) == 3}
+        record = {row[1]: row[2] for row in csv.reader(open(args.record)) if len(row) == 3 and row[0] == args.name}
     except OSError as error:
         fail(f"cannot read {args.record}: {error}")
-    if "power_mw" in record:
-        print(f"Recorded figures ({args.record}): power {float(record['power_mw']):.1f} mW")
+    if "power_mw" not in record:
+        fail(f"{args.record} has no power_mw of {args.name}")
+    print(f"Recorded figures ({args.record}, {args.name}): power {float(record['power_mw']):.1f} mW")
     if over:
         fail(f"over the limit: {', '.join(over)}")
 
