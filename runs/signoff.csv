@@ -18,3 +18,22 @@ home_agent,setup_slack_ns,0.1098
 home_agent,synth_cells,57687
 home_agent,timed_endpoints,57762
 home_agent,wire_length_um,700110
+home_agent_eco,bench_cycles,4992
+home_agent_eco,bench_lines_per_cycle,0.5
+home_agent_eco,bench_mean_holding_cycles,154.814
+home_agent_eco,bench_reads_only_lines_per_cycle,0.27
+home_agent_eco,bench_reads_wbotoi_lines_per_cycle,0.4641
+home_agent_eco,bench_requests_per_cycle,0.2848
+home_agent_eco,cell_area_um2,10538.5
+home_agent_eco,core_area_um2,22890.5
+home_agent_eco,die_area_um2,24252.6
+home_agent_eco,excepted_endpoints,8
+home_agent_eco,exceptions,5
+home_agent_eco,hold_slack_ns,0.009989
+home_agent_eco,max_delays_ns,2.25
+home_agent_eco,period_ns,1.25
+home_agent_eco,power_mw,68.7415
+home_agent_eco,setup_slack_ns,0.1098
+home_agent_eco,synth_cells,57671
+home_agent_eco,timed_endpoints,57762
+home_agent_eco,wire_length_um,700132
