@@ -168,6 +168,18 @@ layout-picture:
 	  PICTURE_PNG=$(PNR_DIR)/4_place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(PNR_LOGS)/picture.log 2>&1
 
+# The README's picture: the released layout drawn at 1600 pixels, then
+# reduced to 900 with a 64-colour palette so that the file stays small.
+RELEASE_DEF ?= build/eco/pnr/final.def
+
+.PHONY: release-picture
+release-picture:
+	@mkdir -p build/picture
+	STACK_DIR=$(STACK_DIR) FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(RELEASE_DEF) \
+	  PICTURE_PNG=build/picture/release.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > build/picture/picture.log 2>&1
+	magick build/picture/release.png -resize 900x -colors 64 PNG8:doc/layout.png
+
 # CLOSURE REPORTS
 # Hold buffers by class, the macros' slacks and clock arrival, the instance
 # count of each stage, and where the static drop is spent, for the layout
