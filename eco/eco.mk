@@ -63,5 +63,6 @@ eco-checks:
 eco-signoff: eco-final
 	@status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)-eco || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
