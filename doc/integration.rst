@@ -5,9 +5,11 @@ The home agent sits beside the memory controller of its subchannel, one
 copy for each of the 24 subchannels. It is a hard block on the M1 to M7
 stack, the chip's whole stack, with no shape on M8, M9 or their vias.
 These notes give what the chip needs to place, power, clock and time it.
-The ports and their behaviour are in :doc:`interface`. Figures name
-their run; run 09c is the signed-off layout of commit ``c52a545``, and
-the views are those that ``make views`` writes from it.
+The ports and their behaviour are in :doc:`interface`. Release 1.1 is
+run 09c's layout (commit ``c52a545``) with the ECO of run 11, four cells
+that answer a read of an invalid directory code with Err. Figures name
+their run, and the views are those that ``make views`` writes from the
+ECO's layout. Run 11 changed no figure below beyond its last digit.
 
 Outline and pins
 ----------------
@@ -161,15 +163,31 @@ mean clock arrival: the chip's path into an input must not bring new
 data before that point, and the block's own hold slack behind its pins
 is then at least 12.8 ps (ring inputs, FF).
 
-The Liberty views time the inputs as the block does. At the outputs
-they are optimistic: timed under the same bare constraints at SS, a
-view's slack through ``fab_rdat_data[0]``, ``mc_cmd_addr[0]``,
-``snp_req_addr[0]`` and ``ring_out_data[0]`` is 18 to 26 ps larger
-than the block's own (``port_arcs.txt`` of the views; run 10). A chip
-that times the block through its views should keep 26 ps of its
-output budgets back, or time it flat with the netlist and SPEF. The block meets
-hold with 15 ps of margin in its own repair; 2,546 hold buffers on the
-port-input registers pay for it (run 09).
+The Liberty views hold the block's 5% on-chip variation (10% on the
+register files) in their setup and hold arcs only. Their clock-to-output
+arcs and the clock pins' tree paths are nominal, so the chip must time
+the views with its own early and late delay derates (``set_timing_derate
+-early``/``-late``), with propagated clocks, and with no ``-cell_check``
+derate on this cell. So timed, every view agrees with the block at every
+port (2,293 ports, setup and hold) within these figures, in ps, view
+less block (``port_arcs.txt`` of the views, run 12):
+
+=====  ======  =====================  =====================
+mode   corner  setup, largest         hold, largest
+=====  ======  =====================  =====================
+func   SS      -1.02 (fab_rsp_valid)  -0.51
+func   TT      -0.52                  -0.34
+func   FF      -0.60                  -0.26
+shift  SS      -10.34 (snp_rsp_valid) -10.23 (fab_rsp_ready)
+shift  FF      -0.60                  -11.13 (fab_rsp_ready)
+=====  ======  =====================  =====================
+
+A negative figure is pessimism of the view. No port is more than
+0.02 ps optimistic. The shift views ask up to 11.1 ps more than the
+block at three ports, which costs the chip margin only; its cause in
+the view writer was not found (run 12). The block meets hold with 15 ps
+of margin in its own repair; 2,546 hold buffers on the port-input
+registers pay for it (run 09).
 
 Reset sequence
 --------------
@@ -242,8 +260,11 @@ the chip 0.17%; that reading is withdrawn.)
 
 Sign-off's static drop on run 09c's layout, at the typical corner
 (0.7 V), at the 68.7 mW of the bench's workload run on the final netlist
-without cell delays; the register files draw 4.44 to 4.47 mW each by
-their Liberty view:
+without cell delays. Each register file draws 4.44 to 4.47 mW by its
+Liberty view on the workload, and the drop analysis adds the 2.00 mW
+that the specification gives for an SRAM macro, so it takes 6.44 to
+6.47 mW a macro. The eight take 51.65 mW and the logic 17.09 mW, which
+is the power check's 68.74 mW (``grid_ir.txt`` of the views):
 
 =====  ========  =====  ==============================================
 rail   drop      share  worst place
@@ -254,18 +275,6 @@ VSS    16.0 mV   2.29%  write-data register file 0, (6.3, 18.7) µm
 
 The logic above the macro row sees at most 12.4 mV (VDD) and 10.5 mV
 (VSS). Each rail keeps at least 0.71% of its 3%.
-
-Hand-off views
---------------
-
-``make final`` builds the routed database and the GDS on the seven-layer
-stack, and ``make views`` writes the LEF abstract, a Liberty view and
-SPEF for each corner, the netlist, the SDC, the pin order by edge
-(``home_agent.pins.csv``) and the grid's track share per layer into
-``build/views/``. The static drop per rail is the sign-off run's
-``ir`` figure, given above. The
-stack itself comes from ``scripts/derive_stack.py``, which removes only
-M8, M9 and their vias from the kit's technology view.
 
 Scan
 ----
@@ -296,9 +305,8 @@ The eight ``fakeregfile_128x64`` macros come with a typical view only
   says so at each run). Their input setup slack at SS is +180 ps or
   more and their input hold slack at FF +16.5 ps or more (run 09); their
   50 ps hold and 218 ps clock-to-output are the same at every corner.
-- Power and the static drop take the view's internal power, 4.45 mW a
-  macro on the workload, more than the 2 mW that the requirement gives
-  for an SRAM macro.
+- Power takes the view's own figure, 4.44 to 4.47 mW a macro on the
+  workload. The static drop adds the specification's 2 mW to it.
 - LVS sees each macro as its LEF pins; the kit has no LVS deck in any
   case, and sign-off traced metal and vias to the pins.
 - A real memory with other timing, a different pin place or more power
@@ -308,8 +316,8 @@ The eight ``fakeregfile_128x64`` macros come with a typical view only
 Hand-off views
 --------------
 
-``make views`` writes into ``build/views/``, from the signed-off routed
-database, each timing view in a session of its own:
+``make views`` writes into ``build/views/``, from the ECO's routed
+database of release 1.1, each timing view in a session of its own:
 
 ==============================  ==============================================
 file                            what
@@ -337,11 +345,24 @@ file                            what
 ``readback.txt``                each view read back (LEF into the router,
                                 Liberty into the timer, SPEF against the
                                 netlist)
-``port_arcs.txt``               one timing view's port slacks against the
-                                block's own, at SS
+``port_arcs.txt``               every timing view's port slacks against the
+                                block's own, every port, setup and hold
 ``MANIFEST.txt``                every file with its mode, corner, sha256 and
                                 the commit that built it
 ==============================  ==============================================
 
 The stack script removes only M8, M9 and their vias from the kit's
 technology view, so the kit's rules and decks apply.
+
+Design rule checks
+------------------
+
+Sign-off's DRC runs the kit's deck on 52 of the die's 260 windows
+(tiles of 9.8 x 9.5 µm, 20 columns by 13 rows) in each run, drawn at
+random and seldom on the register files. Five draws of the release 1.1
+layout, the recorded run's and seeds 11 to 14, each found no violation
+and together covered 168 windows, 64.6% of the die
+(``runs/drc_windows.csv``, run 12). The 92 windows never drawn lie 31
+on the register-file row, 20 along the die's edge and 41 in the core,
+with a cluster east of the macros. The chip's own full-chip DRC is the
+first check of those windows and of the routing over the macros.
