@@ -40,14 +40,16 @@ early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/4_place.def --out $(SIGNOFF_OUT)-early
 
 # The whole sign-off run, then the project's own checks on the same layout,
-# for release 1.0 and then for the ECO of release 1.1 on it. Every part
-# runs, and the target fails if any does.
+# for release 1.0 and then for the ECO of release 1.1 on it, and the drop
+# of release 1.1 at the worst bump offset allowed. Every part runs, and the
+# target fails if any does.
 signoff: final
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)-full || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(PYTHON) scripts/grid_share.py --def $(PNR_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory bump-offset-ir || status=1; \
 	exit $$status
 
 # CLOCK TREE STAGE CHECKS
