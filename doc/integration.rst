@@ -63,12 +63,25 @@ copy in MY or R180 sits on a ring segment that runs east to west. The
 R180, so the memory controller sits south of the block in the first two
 and north of it in the others.
 
-The static drop was signed off with the bump array at (12.5 + 25i,
-12.5 + 25j) µm from the block's south-west corner in R0, VDD where
-i + j is even (``signoff/home_agent.power.toml``). A different
-orientation or a different offset of the chip's array moves the bumps
-against the macro row, where the drop is spent, and the drop must then
-be checked again with the chip's feed points.
+The bumps must land on the block's M7 straps, and the static drop
+depends on where. The chip places the block in R0 so that its 25 µm
+bump array sits at (12.5 + dx + 25i, 12.5 + dy + 25j) µm from the
+block's south-west corner, VDD where i + j is even, with
+
+- |dx| at most 1.25 µm across the straps, and
+- |dy| at most 2.5 µm along them.
+
+Inside that box every 12 µm pad covers two or three 0.60 µm straps of
+its own rail (4.86 µm apart, the rails 2.43 µm apart) and every bump row
+lies on the straps, which run from y = 2.151 to 121.779 µm. Landing
+alone would allow any dx, and any dy from -10.3 to +9.3 µm, but the drop does
+not hold there: at dy = +9.3 µm VSS reaches 3.33%, and at dx = +1.9 µm
+or more the VSS pad nearest write-data register file 0 loses its
+nearest strap and VSS reaches 3.39% (run 12). At the worst point of the
+box, (+1.25, +2.5) µm, sign-off's drop is 17.6 mV (2.51%) on VDD and
+19.3 mV (2.76%) on VSS (``signoff/home_agent_bump_offset.toml``, run 12).
+Another orientation moves the bumps against the macro row, where the
+drop is spent, and needs the drop run again with the chip's feed points.
 
 Routing over the block
 ----------------------
@@ -274,7 +287,8 @@ VSS    16.0 mV   2.29%  write-data register file 0, (6.3, 18.7) µm
 =====  ========  =====  ==============================================
 
 The logic above the macro row sees at most 12.4 mV (VDD) and 10.5 mV
-(VSS). Each rail keeps at least 0.71% of its 3%.
+(VSS). Each rail keeps at least 0.71% of its 3% at the nominal offset,
+and 0.24% at the worst offset of the placement rule above.
 
 Scan
 ----

@@ -28,6 +28,9 @@ run  what                          commit    stage         WNS        TNS  hold 
 09d  make signoff, clean checkout  7d177c8   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
 10a  release 1.0, make signoff     7e1ae45   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
 10b  release 1.0, --release run    7e1ae45   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
+11a  release 1.1 ECO, recorded     b2bd7c6   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
+12a  DRC draws, seeds 11 to 14     b2bd7c6   drc only      n/a        n/a  n/a        n/a         0    n/a
+12b  drop at bump offsets          c49a2a5   ir only       n/a        n/a  n/a        n/a         n/a  n/a
 ===  ============================  ========  ============  =========  ===  =========  ==========  ===  ==============
 
 \* synthesis's own estimate before placement and repair, not a placed
@@ -36,10 +39,15 @@ Runs 05 and 06 give sign-off's setup and hold figures, as do all rows
 from 07 on but 09a, which gives the range of the flow's own figures
 over the trial layouts, none of them signed off. Run 08a failed sign-off on one port
 without its buffer; run 09b failed equivalence after the chains'
-restitch moved a ring output, which commit ``c52a545`` fixed.
+restitch moved a ring output, which commit ``c52a545`` fixed. Run 11
+is the ECO of release 1.1 on run 09c's layout, signed off with its own
+configuration (``home_agent_eco``); runs 12a and 12b ran single checks
+of the sign-off command on that layout.
 
 Records: r01_trial_synthesis.rst, r02_first_placement.rst,
 r03_placement_48_entries.rst, r04_mutants_and_coverage.rst,
 r05_first_routed_pass.rst, r06_routed_and_signed_off.rst,
 r07_signoff_pass.rst, r08_second_review.rst, r09_closure_margins.rst
-(with ``round_trips.csv``), r10_release_1_0.rst.
+(with ``round_trips.csv``), r10_release_1_0.rst,
+r11_release_1_1_eco.rst, r12_handoff_corrections.rst (with
+``drc_windows.csv``).
