@@ -87,6 +87,9 @@ cell takes the sites of the RVT fill cells nearest the mean of its pins
 (0.14 to 0.25 µm away), and one FILLERxp5 closes the tail of the fourth.
 No base cell moves. Eight nets gain or lose pins; their wires are
 removed and the router routes them in three iterations to 0 violations.
+The stage then extracts and times the layout. No endpoint missed, so no
+repair ran; the stage fails on any negative slack rather than repairing
+beyond the change.
 
 ==========================  ===========  ===========
 from the DEFs               1.0          1.1
