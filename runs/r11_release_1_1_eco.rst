@@ -175,6 +175,34 @@ sources, and the grid share. The bench's assertions on the read return
 allocation in one cycle and the ring's two cycles ran in every bench run
 of the patched copy.
 
+Release build
+-------------
+
+Release 1.1 is commit ``a676415``. From a clean checkout of it, with an
+empty build folder:
+
+- ``make signoff`` (88 minutes at 12 cores) rebuilt release 1.0 from
+  synthesis to GDS, then the ECO on it::
+
+    SIGNOFF PASS home_agent: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS home_agent_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  Both records agreed within 2% (21 of 21 figures each), the ECO's
+  frozen items and goals passed with the figures above, the equivalence
+  checker proved the ECO netlist equal to the patched RTL, every own
+  check passed on both layouts, and the drop at the worst bump offset
+  passed (run 12).
+- ``signoff run signoff/home_agent_eco.toml --release`` then gave
+  ``SIGNOFF PASS home_agent_eco: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults`` (26 minutes at 14 cores).
+- ``make views`` then wrote the views of the ECO layout (36 files, a
+  manifest naming commit ``a676415``), read back the LEF, the five
+  Liberty views and the three SPEF files, and compared every view with
+  the block at every port: ``port_arcs: PASS, largest difference
+  -11.13 ps (shift FF hold, fab_rsp_ready)``.
+- CI (``.ci/run``, empty HOME) passed on a clean clone of the same
+  commit: ``ci: 6 passed, 0 failed`` in 885 s, beside the sign-off run.
+
 Not run
 -------
 

@@ -112,7 +112,10 @@ those whose feed points are a subset of a corner's (dx = +2.1 for VSS,
 -0.3 for VDD), which can only be worse. The rule given to the chip is
 |dx| at most 1.25 µm and |dy| at most 2.5 µm, which keeps 0.62 µm from
 the VSS step. Its worst point, (+1.25, +2.5), is the committed
-configuration: 2.51% on VDD and 2.76% on VSS.
+configuration: 2.51% on VDD and 2.76% on VSS. At that offset each of the 20
+pads of a rail still covers two or three straps of its rail, 48 feed
+points for VDD and 50 for VSS. ``make signoff`` runs this check, and the
+release build repeated the figures (run 11b).
 
 Not run: the other two corners of a 2.5 µm box after two of its points
 failed, and points between the ends in dy, which the runs along the

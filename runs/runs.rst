@@ -29,6 +29,8 @@ run  what                          commit    stage         WNS        TNS  hold 
 10a  release 1.0, make signoff     7e1ae45   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
 10b  release 1.0, --release run    7e1ae45   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
 11a  release 1.1 ECO, recorded     b2bd7c6   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
+11b  make signoff, 1.0 and ECO     a676415   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
+11c  release 1.1, --release run    a676415   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
 12a  DRC draws, seeds 11 to 14     b2bd7c6   drc only      n/a        n/a  n/a        n/a         0    n/a
 12b  drop at bump offsets          c49a2a5   ir only       n/a        n/a  n/a        n/a         n/a  n/a
 ===  ============================  ========  ============  =========  ===  =========  ==========  ===  ==============

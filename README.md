@@ -35,18 +35,24 @@ as an ECO: the patches in `eco/` apply to a copy of the sources,
 database and routes eight nets again, and `signoff/home_agent_eco.toml`
 signs it off with the same locked limits, a frozen table (ports, pins,
 pin order, outline, clock tree and placement all unchanged) and its own
-goals. Its recorded run on the layout of commit `b2bd7c6` gave `SIGNOFF
-PASS home_agent_eco: 29 passed`, and every own check passed on the ECO
-layout (run 11, `runs/r11_release_1_1_eco.rst`). The same release
+goals (run 11, `runs/r11_release_1_1_eco.rst`). Release 1.1 is built
+from commit `a676415`. From a clean checkout of that commit, `make
+signoff` rebuilt release 1.0 from synthesis to GDS and gave `SIGNOFF
+PASS home_agent: 29 passed`, then built the ECO on it and gave `SIGNOFF
+PASS home_agent_eco: 30 passed` (record and frozen items included),
+with every own check passing on both layouts and the drop at the worst
+bump offset within its limit; then `signoff run
+signoff/home_agent_eco.toml --release` gave `SIGNOFF PASS home_agent_eco: 30 passed`, and `make
+views` wrote and read back the views of the ECO layout and compared
+them with it at every port (runs 11b and 11c). CI passed on the same commit. The same release
 corrects the hand-off (run 12, `runs/r12_handoff_corrections.rst`): the
 views agree with the block at every port once the chip derates them as
 cells, the bump array has a placement rule with its drop run at the
 worst allowed offset, the register files' power in the drop is stated,
 and the DRC runs' coverage of the die is measured.
 
-Release 1.0 is commit `7e1ae45` (run 10); `make final` still builds its
-database, and the figures below come from it where the ECO left them
-unchanged. Every figure names its run.
+Release 1.0 is commit `7e1ae45` (run 10), and `make final` still
+builds its database. Every figure below names its run.
 
 Still open: two throughput runs that the plan asked for, beyond the
 specification's targets, fall short of 0.5 lines per cycle at a
@@ -109,7 +115,8 @@ release 1.1 bench on the patched copy, synthesis
 and placement with the floorplan check, the equivalence proof of the
 placed netlist, the tree stage's checks (equivalence, feed-through and
 scan shift of its netlist) and the early sign-off run, and ends with one line
-`ci: N passed, N failed`. It takes about 11 minutes on 15 cores.
+`ci: N passed, N failed`. It took 15 minutes on 15 cores beside a
+sign-off run (commit `a676415`).
 
 | target | what it does |
 |---|---|
