@@ -48,7 +48,7 @@ eco-bench: eco-src
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)-eco-bench
 
 eco-equiv: eco-final
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_PNR_DIR)/final.v EQUIV_DIR=build/eqcheck/eco_final \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_PNR_DIR)/final.v EQUIV_NAME=eco_final \
 	  RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR)
 
 eco-checks:
