@@ -14,7 +14,18 @@ if {$mode ni {func shift layout}} {
 set shift [expr {$mode eq "shift"}]
 
 # CLOCKS
-set uclk_period [expr {$shift ? 10000.0 : 1250.0}]
+# The functional uclk period in ps is 1250 (800 MHz, home_agent). The
+# 900 MHz grade (home_agent_7200) sets UCLK_PERIOD to 1111, as a Tcl
+# variable in the layout's settings and in sign-off's modes, or in the
+# environment for synthesis.
+if {[info exists ::UCLK_PERIOD]} {
+  set uclk_func_period $::UCLK_PERIOD
+} elseif {[info exists ::env(UCLK_PERIOD)] && $::env(UCLK_PERIOD) ne ""} {
+  set uclk_func_period $::env(UCLK_PERIOD)
+} else {
+  set uclk_func_period 1250.0
+}
+set uclk_period [expr {$shift ? 10000.0 : double($uclk_func_period)}]
 set rclk_period [expr {$shift ? 10000.0 : 1000.0}]
 
 create_clock -name uclk -period $uclk_period [get_ports uclk]
@@ -71,9 +82,11 @@ if {$shift} {
   set link_budget $uclk_test_budget
   set ring_budget $rclk_test_budget
 } else {
-  set fabric_budget 440
-  set memory_budget 500
-  set link_budget 625
+  # Shares of the functional uclk cycle: 440, 500 and 625 ps at 1250 ps,
+  # 391.072, 444.4 and 555.5 ps at 1111 ps.
+  set fabric_budget [expr {0.352 * $uclk_period}]
+  set memory_budget [expr {0.400 * $uclk_period}]
+  set link_budget [expr {0.500 * $uclk_period}]
   set ring_budget 400
 }
 
@@ -139,7 +152,7 @@ set_input_delay {*}$rclk_outside 0 [get_ports rrst_n]
 
 # Both resets are asynchronous and each meets a two-flop synchronizer in its own domain.
 # Bound the path to the first stage by one functional period of that domain.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports urst_n]
+set_max_delay $uclk_func_period -ignore_clock_latency -from [get_ports urst_n]
 # Same reason, ring domain.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rrst_n]
 # No hold check on the asynchronous resets, because the synchronizer takes any arrival.

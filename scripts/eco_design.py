@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write the design description of a patched copy of the sources."""
+"""Write the design description of a patched copy of the sources, or of a
+speed grade of it (--period, with the bench's +period_ns as a --plusarg)."""
 
 import argparse
 import json
@@ -14,6 +15,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--plusarg", action="append", default=[],
                         help="added to every bench run")
+    parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
+                        help="sets a clock's period and target")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -34,6 +37,14 @@ def main():
     if args.plusarg:
         bench["plusargs"] = [" ".join([run] + args.plusarg) for run in bench["plusargs"]]
     design["model"] = moved(design["model"])
+    for setting in args.period:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if not clocks or not period:
+            sys.exit(f"eco_design: no clock {port} for --period {setting}")
+        for clock in clocks:
+            clock["period_ns"] = float(period)
+            clock["target_ns"] = float(period)
 
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
