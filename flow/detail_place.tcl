@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 3_place_gp
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source [file join $flow_dir spares.tcl]
 source [file join $flow_dir scan_stitch.tcl]
 check_constraints
 

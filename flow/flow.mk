@@ -77,7 +77,7 @@ place-global: floorplan
 
 place: place-global
 	$(call pnr_stage,4_place, \
-	  $(FLOW_COMMON) flow/detail_place.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_place_gp.odb $(PNR_SDC), \
+	  $(FLOW_COMMON) flow/detail_place.tcl flow/spares.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_place_gp.odb $(PNR_SDC), \
 	  flow/detail_place.tcl, $(PNR_DIR)/4_place.def)
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/4_place.def --settings flow/settings.tcl \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --stack $(STACK_DIR)
@@ -149,7 +149,7 @@ final: eco power-sources
 # BUMP FEED POINTS FOR SIGN-OFF
 # The floorplan stage lists where the bumps land on the M7 straps. Sign-off
 # reads them from a committed include, which this target brings up to date.
-POWER_INCLUDE = signoff/$(TOP).power.toml
+POWER_INCLUDE ?= signoff/$(TOP).power.toml
 
 .PHONY: power-sources
 power-sources: floorplan
