@@ -17,6 +17,7 @@ include flow/flow.mk
 include model/murphi/model.mk
 include tests/checks.mk
 include eco/eco.mk
+include flow/grade_7200.mk
 
 SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml

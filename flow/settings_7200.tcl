@@ -1,0 +1,28 @@
+# SETTINGS OF THE 900 MHZ GRADE (home_agent_7200)
+# Sourced after flow/settings.tcl through PNR_SETTINGS, so that every stage
+# of the same scripts takes the grade's values. Each value differs from
+# the 800 MHz block's for a reason given here and in runs/.
+
+# CLOCK
+# The functional uclk period in ps, read by constraints/home_agent.sdc.
+set ::UCLK_PERIOD 1111
+
+# POWER GRID
+# The same bumps carry about 9% more current (runs/r13): the straps widen
+# towards their track shares.
+set m5_width      0.312
+set m6_width      0.416
+set m7_width      0.62
+
+# SPARE CELLS
+# About 1% of the logic cells in groups on a 10 x 7 grid; the points on the
+# register-file row are left out.
+set spare_columns     10
+set spare_rows        7
+set spare_group_gates {NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+                       INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L
+                       BUFx2_ASAP7_75t_L}
+set spare_group_flops 1
+set spare_flop        SDFHx1_ASAP7_75t_L
+set spare_tie         TIELOx1_ASAP7_75t_L
+set spare_report      [file join $results_dir spares.csv]
