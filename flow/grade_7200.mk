@@ -61,7 +61,8 @@ g7200-equiv-final: g7200-final
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(G7200_PNR_DIR)/final.v EQUIV_NAME=g7200_final \
 	  $(G7200_VARS)
 
-# The project's own checks on the grade's layout.
+# The project's own checks on the grade's layout, and the table of its
+# spare cell groups (runs/spare_cells_7200.csv, generated here).
 g7200-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory checks CHECKS_DIR=$(G7200_DIR)/checks CHECK_NETLIST=$(G7200_PNR_DIR)/final.v \
@@ -69,6 +70,8 @@ g7200-checks:
 	  DESIGN_JSON=$(G7200_DESIGN) DEEP_PLUSARGS="+test=deep $(ECO_PLUSARGS) +period_ns=1.111" \
 	  XCHECK_DIR=$(G7200_DIR)/checks/xcheck XCHECK_RTL="$(ECO_RTL)" || status=1; \
 	$(PYTHON) scripts/grid_share.py --def $(G7200_PNR_DIR)/final.def || status=1; \
+	$(PYTHON) scripts/spare_cells.py --def $(G7200_PNR_DIR)/final.def --added $(G7200_PNR_DIR)/spares.csv \
+	  --csv runs/spare_cells_7200.csv || status=1; \
 	exit $$status
 
 # The grade's sign-off run, its equivalence, its own checks and its drop at
@@ -81,6 +84,10 @@ g7200-signoff: g7200-final
 	$(MAKE) --no-print-directory g7200-bump-offset-ir || status=1; \
 	exit $$status
 
+# The feed points at the worst offset of the bump rule, from the grade's
+# nominal points and straps, then sign-off's drop on them alone.
 g7200-bump-offset-ir: g7200-final
+	$(PYTHON) scripts/bump_offset.py --across 1.25 --along 2.5 --sources signoff/$(TOP)_7200.power.toml \
+	  --def $(G7200_PNR_DIR)/final.def --out signoff/$(TOP)_7200_bump_offset.power.toml
 	$(SIGNOFF) run signoff/$(TOP)_7200_bump_offset.toml -j $(SIGNOFF_CORES) --only ir \
 	  --out $(G7200_SIGNOFF)-bump-offset

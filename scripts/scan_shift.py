@@ -2,6 +2,7 @@
 """Traces the scan chains of a gate netlist and shifts a pattern through them in Verilator."""
 
 import argparse
+import fnmatch
 import gzip
 import os
 import re
@@ -543,6 +544,8 @@ def main():
     parser.add_argument("--period-ns", type=float, default=10.0)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--whole", action="store_true", help="simulate every cell, not only the shift cone")
+    parser.add_argument("--spares", default="spare_*",
+                        help="name pattern of spare flops, each of which must be on a chain")
     args = parser.parse_args()
 
     started = time.time()
@@ -560,6 +563,16 @@ def main():
     for index, (flops, inverters) in enumerate(chains):
         ends = f"{flops[0]} / {flops[-1]}" if flops else "-"
         print(f"{index:>5} {chain_clocks[index]:>5} {len(flops):>6} {inverters:>10}  {ends}")
+    # SPARE FLOPS
+    # Spare scan flops are counted in the chains like any other, and one
+    # left off a chain is a problem.
+    chained = {flop for flops, _ in chains for flop in flops}
+    spares = sorted(name for name, (cell, _) in netlist.instances.items()
+                    if fnmatch.fnmatchcase(name, args.spares) and cell.startswith("SDF"))
+    missing = [name for name in spares if name not in chained]
+    print(f"scan-sim: spare flops ({args.spares}): {len(spares) - len(missing)} of {len(spares)} on the chains, "
+          f"{len(chained)} flops on the chains in all")
+    problems = list(problems) + [f"spare flop {name} is on no chain" for name in missing[:20]]
     for problem in problems:
         print(f"scan-sim: {problem}")
     with open(os.path.join(args.out, "chains.txt"), "w") as handle:
