@@ -95,7 +95,7 @@ groute: place
 .PHONY: cts
 cts: place
 	$(call pnr_stage,6_cts, \
-	  $(FLOW_COMMON) flow/cts.tcl flow/scan_restitch.tcl $(wildcard $(PNR_HOOKS)/clock_tree.tcl) $(PNR_DIR)/4_place.odb $(PNR_SDC), \
+	  $(FLOW_COMMON) flow/cts.tcl flow/vt_plan.tcl flow/scan_restitch.tcl $(wildcard $(PNR_HOOKS)/clock_tree.tcl) $(PNR_DIR)/4_place.odb $(PNR_SDC), \
 	  flow/cts.tcl, $(PNR_DIR)/6_cts.odb)
 	@head -4 $(PNR_DIR)/6_cts_timing.rpt
 
@@ -103,7 +103,7 @@ cts: place
 .PHONY: route
 route: cts
 	$(call pnr_stage,7_route, \
-	  $(FLOW_COMMON) flow/route.tcl $(PNR_DIR)/6_cts.odb $(PNR_SDC), \
+	  $(FLOW_COMMON) flow/route.tcl flow/vt_plan.tcl $(PNR_DIR)/6_cts.odb $(PNR_SDC), \
 	  flow/route.tcl, $(PNR_DIR)/7_route.odb)
 	@cat $(PNR_DIR)/7_route_summary.rpt
 	@head -4 $(PNR_DIR)/7_route_timing.rpt
@@ -184,17 +184,19 @@ release-picture:
 # Hold buffers by class, the macros' slacks and clock arrival, the instance
 # count of each stage, and where the static drop is spent, for the layout
 # in PNR_DIR. Each timer session holds one corner. The drop map's activity
-# is scaled to the sign-off run's power, read from runs/signoff.csv.
+# is scaled to the sign-off run's power, read from runs/signoff.csv for
+# the design named REPORT_NAME.
 REPORT_DIR     ?= build/reports
 REPORT_STAGE   ?= 8_eco
 REPORT_SPEF    ?= $(PNR_DIR)/7_route.spef
-REPORT_POWER_W ?= $(shell awk -F, '$$2 == "power_mw" {print $$3 / 1000}' runs/signoff.csv)
+REPORT_NAME    ?= $(TOP)
+REPORT_POWER_W ?= $(shell awk -F, '$$1 == "$(REPORT_NAME)" && $$2 == "power_mw" {print $$3 / 1000}' runs/signoff.csv)
 REPORT_ROW_TOP ?= 36.8
 
 .PHONY: closure-report
 closure-report:
 	@mkdir -p $(REPORT_DIR)
-	@test -n "$(REPORT_POWER_W)" || { echo "closure-report: no power_mw in runs/signoff.csv"; exit 1; }
+	@test -n "$(REPORT_POWER_W)" || { echo "closure-report: no power_mw of $(REPORT_NAME) in runs/signoff.csv"; exit 1; }
 	@for corner in FF SS TT; do \
 	  { if [ -n "$(PNR_SETTINGS)" ]; then cat $(PNR_SETTINGS); fi; echo "set corners {$$corner}"; } \
 	    > $(REPORT_DIR)/corner_$$corner.tcl; \

@@ -26,3 +26,9 @@ set spare_group_flops 1
 set spare_flop        SDFHx1_ASAP7_75t_L
 set spare_tie         TIELOx1_ASAP7_75t_L
 set spare_report      [file join $results_dir spares.csv]
+
+# VT PLAN
+# SLVT off the input ports' cones and off paths with under 30 ps of hold
+# slack, where its setup slack stays over 25 ps without it (runs/r13).
+set vt_short_hold 30
+set vt_keep_slack 25
