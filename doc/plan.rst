@@ -704,6 +704,109 @@ land on the block's own straps, so the block's figure is the whole
 on-die drop from the bumps and is held to the 3% alone; the drop ahead of
 the bumps is the chip's.
 
+Speed grade 7200
+----------------
+
+The DDR5-7200 part runs uclk at 900 MHz (7200 MT/s over 8), and one
+256-bit beat per cycle then carries 28.8 GB/s. This grade is a second
+level, ``home_agent_7200``, built from release 1.1's sources in the same
+chip slot. Its registers and next-state functions are those of release
+1.1, so every latency in cycles, the throughput in lines per cycle and the
+bench stay as they are. Closure comes from the layout: Vt choice, sizing,
+placement and the clock tree. No stage is added or moved, and the
+equivalence checker proves the routed netlist equal to release 1.1's
+sources.
+
+=============================  ======================  ======================
+item                           ``home_agent``          ``home_agent_7200``
+=============================  ======================  ======================
+uclk, functional               1,250 ps (800 MHz)      1,111 ps (900 MHz)
+rclk, shift, uncertainties     1,000 ps, 10 ns, 38/30/8 ps, unchanged
+sources                        1.0 RTL (1.1 by ECO)    1.0 RTL with the 1.1
+                                                       patch
+die, pins, pin order, bumps    195.696 x 123.930 µm, the same in both
+spare cells                    none                    1% of the logic cells
+=============================  ======================  ======================
+
+The SDC takes the functional period from ``UCLK_PERIOD`` (1,111 for this
+grade) and sets each uclk interface's outside delay as its share of that
+period, so both grades are timed by one file.
+
+The CAM cycle at 1,111 ps uses the same logic and wire as at 1,250 ps.
+
+=========================================================  ========  ========
+available                                                  800 MHz   900 MHz
+=========================================================  ========  ========
+period                                                     1,250     1,111
+setup uncertainty                                          -38       -38
+clock-to-q of the address copy                             -65       -65
+setup of the entry registers                               -30       -30
+on-chip variation, 5% of the path                          -39       -39
+left for logic and wire                                    1,078     939
+logic and wire, as planned above                           720       720
+margin                                                     358       219
+=========================================================  ========  ========
+
+Port budgets keep their share of the cycle, 35.2%, 40% and 50% for
+``fab_``, ``mc_`` and ``snp_``. The ring is on rclk and does not change.
+
+=========  =====  ======  =======  ===========  ========  ========  ========
+interface  clock  period  outside  uncertainty  in block  inputs    outputs
+=========  =====  ======  =======  ===========  ========  ========  ========
+``fab_``   uclk   1,111   391.1    38           681.9     651.9     616.9
+``mc_``    uclk   1,111   444.4    38           628.6     598.6     563.6
+``snp_``   uclk   1,111   555.5    38           517.5     487.5     452.5
+``ring_``  rclk   1,000   400      30           570       540       505
+=========  =====  ======  =======  ===========  ========  ========  ========
+
+All figures are in ps, counted as in the 800 MHz table. The ``fab_``,
+``mc_`` and ``snp_`` paths lose 90, 83 and 70 ps against it, and every
+internal uclk path loses 139 ps. The outside delays are the exact shares
+(391.072, 444.4 and 555.5 ps), since sign-off holds each to at least its
+share of the period.
+
+The longer paths inside the block, as time available between the named
+points (period less uncertainty, clock-to-q or the macro's access, and
+setup), not as path delay:
+
+=============================================  =======  =======  ===============
+path                                           800 MHz  900 MHz  uses
+=============================================  =======  =======  ===============
+read-return buffer to the ``fab_rdat``         942      803      macro access
+output register, up to 100 µm                                    240 (derated),
+                                                                 wire and mux
+snoop data input register to a read-return     1,117    978      75 µm across
+channel                                                          the ring band
+ring stage 1 to stage 2, 175 µm                875      875      about 200
+=============================================  =======  =======  ===============
+
+The routed 800 MHz layouts had +52 to +110 ps of setup slack at SS and
+the flow's trials +7 to +107 ps, so a fresh layout at 1,111 ps could start
+30 to 130 ps short. The SLVT share is therefore set from the first routed
+trial. SLVT stays on the cells whose paths need it and off the input
+ports' cones, where the minimum input delay of 0 already makes hold the
+tighter bound (``flow/vt_plan.tcl``, with the grade's keep slack in
+``flow/settings_7200.tcl``).
+
+Power rises with the clock. With the logic and the macros' own Liberty
+figures up 12.5% and the 2 mW per macro fixed, the total rises about 9%,
+to about 75 mW. At 68.7 mW the 800 MHz block dropped 2.27% at the nominal
+bump offset and 2.76% (VSS) at the worst offset of the bump rule, which
+scales to about 3.0% at 900 MHz. The bump rule stays, so the grid takes
+the difference. M6 is already at 19.1% of its tracks, and its next legal
+width (0.544 µm) would pass 20%, so M6 stays. M7 widens to 0.62 µm
+(29.7% of 30%) and M5 to 0.312 µm (28.2%, no limit).
+
+Spare cells let a later change of this grade be made in metal only.
+About 1% of the logic cells stand in groups on a 10 x 7 grid over the
+core, leaving out the points on the register-file row. Each group holds
+one tie-low cell, two NAND2, two NOR2, two inverters, an AOI21, an OAI21
+and a buffer, all LVT at x1 or x2 drive with their inputs on the tie
+cell and held out of repair, and one LVT scan flop on uclk with D on the
+tie cell. The flops are added after global placement and before scan
+stitching and the clock tree (``flow/spares.tcl``), so they join the
+chains and the tree.
+
 Measured figures
 ----------------
 
