@@ -190,6 +190,9 @@ proc strap_keepouts {layer} {
   }
   set name [string tolower $layer]
   set width [set ::${name}_width]
+  if {[info exists ::pin_keepout_widths] && [dict exists $::pin_keepout_widths $layer]} {
+    set width [dict get $::pin_keepout_widths $layer]
+  }
   set pitch [set ::${name}_pitch]
   set offset [set ::${name}_offset]
   set span [expr {$layer eq "M6" ? $::core_height : $::core_width}]

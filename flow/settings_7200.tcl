@@ -13,6 +13,9 @@ set ::UCLK_PERIOD 1111
 set m5_width      0.312
 set m6_width      0.416
 set m7_width      0.62
+# The pin slots are still counted from release 1.0's straps, so that every
+# pin stays where it is in the slot.
+set pin_keepout_widths {M5 0.216 M6 0.416 M7 0.60}
 
 # SPARE CELLS
 # About 1% of the logic cells in groups on a 10 x 7 grid; the points on the
