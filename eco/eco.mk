@@ -71,22 +71,30 @@ eco-signoff: eco-final
 # The static drop at the worst bump offset that the placement rule allows,
 # in a configuration of its own, and further random draws of sign-off's DRC
 # windows, side by side, with the windows each covered.
-DRC_SEEDS ?= 11 12 13 14
+DRC_SEEDS    ?= 11 12 13 14
+DRC_CONFIG   ?= $(ECO_CONFIG)
+DRC_OUT      ?= $(SIGNOFF_OUT)-drc-seed
+DRC_RECORDED ?= $(SIGNOFF_OUT)-eco/drc
+DRC_DEF      ?= $(ECO_PNR_DIR)/final.def
+DRC_CSV      ?= runs/drc_windows.csv
 
-.PHONY: bump-offset-ir drc-draws
+.PHONY: bump-offset-ir drc-draws drc-seeds
 bump-offset-ir: eco-final
 	$(SIGNOFF) run signoff/$(TOP)_bump_offset.toml -j $(SIGNOFF_CORES) --only ir --out $(SIGNOFF_OUT)-bump-offset
 
 drc-draws: eco-final
+	$(MAKE) --no-print-directory drc-seeds
+
+drc-seeds:
 	@status=0; pids=""; \
 	for seed in $(DRC_SEEDS); do \
-	  $(SIGNOFF) run $(ECO_CONFIG) -j 2 --only drc --seed $$seed --out $(SIGNOFF_OUT)-drc-seed$$seed \
-	    > $(SIGNOFF_OUT)-drc-seed$$seed.log 2>&1 & \
+	  $(SIGNOFF) run $(DRC_CONFIG) -j 2 --only drc --seed $$seed --out $(DRC_OUT)$$seed \
+	    > $(DRC_OUT)$$seed.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	tail -qn1 $(addprefix $(SIGNOFF_OUT)-drc-seed,$(addsuffix .log,$(DRC_SEEDS))); \
-	$(PYTHON) scripts/drc_windows.py $(SIGNOFF_OUT)-eco/drc $(addprefix $(SIGNOFF_OUT)-drc-seed,$(DRC_SEEDS)) \
-	  --csv runs/drc_windows.csv --def $(ECO_PNR_DIR)/final.def \
+	tail -qn1 $(addprefix $(DRC_OUT),$(addsuffix .log,$(DRC_SEEDS))); \
+	$(PYTHON) scripts/drc_windows.py $(DRC_RECORDED) $(addprefix $(DRC_OUT),$(DRC_SEEDS)) \
+	  --csv $(DRC_CSV) --def $(DRC_DEF) \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef || status=1; \
 	exit $$status

@@ -91,3 +91,10 @@ g7200-bump-offset-ir: g7200-final
 	  --def $(G7200_PNR_DIR)/final.def --out signoff/$(TOP)_7200_bump_offset.power.toml
 	$(SIGNOFF) run signoff/$(TOP)_7200_bump_offset.toml -j $(SIGNOFF_CORES) --only ir \
 	  --out $(G7200_SIGNOFF)-bump-offset
+
+# Four more draws of sign-off's DRC windows on the grade's layout, beside
+# the recorded run's, and the windows that they cover together.
+.PHONY: g7200-drc-draws
+g7200-drc-draws: g7200-final
+	$(MAKE) --no-print-directory drc-seeds DRC_CONFIG=$(G7200_CONFIG) DRC_OUT=$(G7200_SIGNOFF)-drc-seed \
+	  DRC_RECORDED=$(G7200_SIGNOFF)/drc DRC_DEF=$(G7200_PNR_DIR)/final.def DRC_CSV=runs/drc_windows_7200.csv
