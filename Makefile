@@ -41,9 +41,9 @@ early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/4_place.def --out $(SIGNOFF_OUT)-early
 
 # The whole sign-off run, then the project's own checks on the same layout,
-# for release 1.0 and then for the ECO of release 1.1 on it, and the drop
-# of release 1.1 at the worst bump offset allowed. Every part runs, and the
-# target fails if any does.
+# for release 1.0 and then for the ECO of release 1.1 on it, the drop of
+# release 1.1 at the worst bump offset allowed, and then the same for the
+# 900 MHz grade. Every part runs, and the target fails if any does.
 signoff: final
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)-full || status=1; \
@@ -51,6 +51,7 @@ signoff: final
 	$(PYTHON) scripts/grid_share.py --def $(PNR_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory bump-offset-ir || status=1; \
+	$(MAKE) --no-print-directory g7200-signoff || status=1; \
 	exit $$status
 
 # CLOCK TREE STAGE CHECKS
@@ -66,7 +67,7 @@ tree-checks: cts
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary counts them, so one failure does not hide the next.
-CI_STEPS = function eco-bench place equiv tree-checks early
+CI_STEPS = function eco-bench place equiv tree-checks early g7200-bench g7200-place g7200-equiv g7200-early
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -103,16 +104,23 @@ VIEW_ARC_SESSIONS  ?= $(VIEW_SESSIONS)
 VIEW_ARC_TOLERANCE ?= 2.0
 VIEW_ARC_PESSIMISM ?= 12.0
 
-# make views writes release 1.1's, from the ECO's layout and sign-off run.
-# view-files takes any layout folder and its last stage.
-VIEW_STAGE ?= 8_eco
-VIEW_NAME  ?= $(TOP)
+# make views writes release 1.1's, from the ECO's layout and sign-off run,
+# and then the 900 MHz grade's in build/views-7200. view-files takes any
+# layout folder and its last stage.
+VIEW_STAGE   ?= 8_eco
+VIEW_NAME    ?= $(TOP)
+VIEW_SOURCES ?= signoff/$(TOP).power.toml
 export VIEW_STAGE
 
 .PHONY: views view-files
-views: eco-final
+views: eco-final g7200-final
+	@status=0; \
 	$(MAKE) --no-print-directory view-files PNR_DIR=$(ECO_PNR_DIR) VIEW_STAGE=9_eco \
-	  VIEW_SIGNOFF=$(SIGNOFF_OUT)-eco VIEW_NAME=$(TOP)_eco
+	  VIEW_SIGNOFF=$(SIGNOFF_OUT)-eco VIEW_NAME=$(TOP)_eco || status=1; \
+	$(MAKE) --no-print-directory view-files PNR_DIR=$(G7200_PNR_DIR) PNR_SETTINGS=$(G7200_SETTINGS) \
+	  VIEWS_DIR=build/views-7200 CHECKS_DIR=$(G7200_DIR)/checks VIEW_SIGNOFF=$(G7200_SIGNOFF) \
+	  VIEW_NAME=$(TOP)_7200 VIEW_SOURCES=signoff/$(TOP)_7200.power.toml || status=1; \
+	exit $$status
 
 view-files:
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/stack
@@ -134,7 +142,7 @@ view-files:
 	{ echo "# chain, place from scan_in, flop (scripts/scan_shift.py on $(TOP).v)"; \
 	  cat $(CHECKS_DIR)/views_scan/chains.txt; } > $(VIEWS_DIR)/$(TOP).scan_chains.txt
 	$(PYTHON) scripts/grid_ir_report.py --def $(PNR_DIR)/final.def --signoff $(VIEW_SIGNOFF) \
-	  --sources signoff/$(TOP).power.toml --record runs/signoff.csv --name $(VIEW_NAME) > $(VIEWS_DIR)/grid_ir.txt \
+	  --sources $(VIEW_SOURCES) --record runs/signoff.csv --name $(VIEW_NAME) > $(VIEWS_DIR)/grid_ir.txt \
 	  || { cat $(VIEWS_DIR)/grid_ir.txt; exit 1; }
 	@for kind in lef liberty spef; do \
 	  READBACK_KIND=$$kind VIEWS_DIR=$(VIEWS_DIR) STACK_DIR=$(STACK_DIR) FLOW_HOME=$(FLOW_HOME) \

@@ -77,7 +77,8 @@ if {$of eq "block"} {
 }
 
 # PORT CLOCKS FROM THE VIEW
-set periods [dict get {func {uclk 1250 rclk 1000} shift {uclk 10000 rclk 10000}} $mode]
+set func_uclk [expr {[info exists ::UCLK_PERIOD] ? $::UCLK_PERIOD : 1250}]
+set periods [dict get [list func [list uclk $func_uclk rclk 1000] shift {uclk 10000 rclk 10000}] $mode]
 set port_clock [dict create]
 foreach arc [get_timing_edges -of_objects [get_lib_cells $library/$design]] {
   if {![regexp {^\S+ (\S+) -> (\S+)$} [get_property $arc full_name] -> from to]} {
