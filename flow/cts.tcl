@@ -363,6 +363,7 @@ if {$widest_fanout > $max_fanout} {
 }
 
 repair_timing -setup -setup_margin $setup_margin
+set vt_stage cts
 source [file join $flow_dir vt_plan.tcl]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

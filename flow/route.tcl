@@ -17,6 +17,7 @@ global_route -congestion_report_file $route_congestion_report -allow_congestion 
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+set vt_stage route
 source [file join $flow_dir vt_plan.tcl]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -32,6 +32,9 @@ set spare_report      [file join $results_dir spares.csv]
 
 # VT PLAN
 # SLVT off the input ports' cones and off paths with under 30 ps of hold
-# slack, where its setup slack stays over 25 ps without it (runs/r13).
-set vt_short_hold 30
-set vt_keep_slack 25
+# slack, where its setup slack stays over 25 ps without it. Only at the
+# route stage: done before the tree's hold repair as well, it cost 440
+# hold buffers and 19 ps of setup slack (runs/r13).
+set vt_short_hold   30
+set vt_keep_slack   25
+set vt_plan_stages  {route}

@@ -5,7 +5,7 @@
 # cell goes to LVT of the same size, unless its worst setup slack would
 # then fall under vt_keep_slack ps. Runs after setup repair and before
 # hold repair.
-if {![info exists vt_keep_slack]} {
+if {![info exists vt_keep_slack] || ([info exists vt_plan_stages] && $vt_stage ni $vt_plan_stages)} {
   return
 }
 
