@@ -171,6 +171,7 @@ layout-picture:
 # The README's picture: the released layout drawn at 1600 pixels, then
 # reduced to 900 with a 64-colour palette so that the file stays small.
 RELEASE_DEF ?= build/eco/pnr/final.def
+RELEASE_PNG ?= doc/layout.png
 
 .PHONY: release-picture
 release-picture:
@@ -178,7 +179,7 @@ release-picture:
 	STACK_DIR=$(STACK_DIR) FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(RELEASE_DEF) \
 	  PICTURE_PNG=build/picture/release.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > build/picture/picture.log 2>&1
-	magick build/picture/release.png -resize 900x -colors 64 PNG8:doc/layout.png
+	magick build/picture/release.png -resize 900x -colors 64 PNG8:$(RELEASE_PNG)
 
 # CLOSURE REPORTS
 # Hold buffers by class, the macros' slacks and clock arrival, the instance

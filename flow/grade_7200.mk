@@ -98,3 +98,14 @@ g7200-bump-offset-ir: g7200-final
 g7200-drc-draws: g7200-final
 	$(MAKE) --no-print-directory drc-seeds DRC_CONFIG=$(G7200_CONFIG) DRC_OUT=$(G7200_SIGNOFF)-drc-seed \
 	  DRC_RECORDED=$(G7200_SIGNOFF)/drc DRC_DEF=$(G7200_PNR_DIR)/final.def DRC_CSV=runs/drc_windows_7200.csv
+
+# The grade's picture and its figures beside release 1.1's, for the
+# records: doc/layout_7200.png and runs/grade_comparison.rst (generated).
+.PHONY: g7200-picture g7200-compare
+g7200-picture:
+	$(MAKE) --no-print-directory release-picture RELEASE_DEF=$(G7200_PNR_DIR)/final.def \
+	  RELEASE_PNG=doc/layout_7200.png
+
+g7200-compare:
+	$(PYTHON) scripts/compare_runs.py $(SIGNOFF_OUT)-eco/report.json $(G7200_SIGNOFF)/report.json \
+	  --names "release 1.1, 800 MHz" "home_agent_7200, 900 MHz" --out runs/grade_comparison.rst
