@@ -15,16 +15,19 @@ ECO_CONFIG     = signoff/$(TOP)_eco.toml
 
 .PHONY: eco-src eco-synth eco-layout eco-final eco-equiv eco-checks eco-bench eco-signoff
 
+# The copy is patched in a folder of its own and then synchronised by
+# content, so that a run reading the sources meanwhile sees no file vanish.
 eco-src:
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
-	@cp -r rtl tb model design.json $(ECO_SRC)/
-	@cp -r tests/cases $(ECO_SRC)/tests/
+	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new/tests
+	@cp -r rtl tb model design.json $(ECO_SRC).new/
+	@cp -r tests/cases $(ECO_SRC).new/tests/
 	@for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch \
+	  patch -d $(ECO_SRC).new -p1 --quiet --no-backup-if-mismatch < $$patch \
 	    || { echo "eco-src: $$patch does not apply"; exit 1; }; \
 	done
+	@mkdir -p $(ECO_SRC) && rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/ && rm -rf $(ECO_SRC).new
 	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) --out $(ECO_DESIGN).new $(addprefix --plusarg ,$(ECO_PLUSARGS))
-	@mv $(ECO_DESIGN).new $(ECO_DESIGN)
+	@cmp -s $(ECO_DESIGN).new $(ECO_DESIGN) && rm $(ECO_DESIGN).new || mv $(ECO_DESIGN).new $(ECO_DESIGN)
 	@echo "eco-src: $(ECO_PATCHES) applied in $(ECO_SRC)"
 
 eco-synth: eco-src

@@ -24,8 +24,9 @@ G7200_VARS = PNR_DIR=$(G7200_PNR_DIR) PNR_NETLIST=$(G7200_SYNTH_DIR)/$(TOP).v \
 # every bench run at that period.
 g7200-src: eco-src
 	@mkdir -p $(G7200_DIR)
-	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) --out $(G7200_DESIGN) \
+	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) --out $(G7200_DESIGN).new \
 	  --period uclk=1.111 $(addprefix --plusarg ,$(ECO_PLUSARGS) +period_ns=1.111)
+	@cmp -s $(G7200_DESIGN).new $(G7200_DESIGN) && rm $(G7200_DESIGN).new || mv $(G7200_DESIGN).new $(G7200_DESIGN)
 
 g7200-synth: g7200-src
 	$(MAKE) --no-print-directory synth $(G7200_VARS)
