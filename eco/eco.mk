@@ -19,13 +19,13 @@ ECO_CONFIG     = signoff/$(TOP)_eco.toml
 # content, so that a run reading the sources meanwhile sees no file vanish.
 eco-src:
 	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new/tests
-	@cp -r rtl tb model design.json $(ECO_SRC).new/
+	@cp -r rtl tb model $(ECO_SRC).new/
 	@cp -r tests/cases $(ECO_SRC).new/tests/
 	@for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC).new -p1 --quiet --no-backup-if-mismatch < $$patch \
 	    || { echo "eco-src: $$patch does not apply"; exit 1; }; \
 	done
-	@mkdir -p $(ECO_SRC) && rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/ && rm -rf $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC) && rsync -rc --delete --exclude /design.json $(ECO_SRC).new/ $(ECO_SRC)/ && rm -rf $(ECO_SRC).new
 	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) --out $(ECO_DESIGN).new $(addprefix --plusarg ,$(ECO_PLUSARGS))
 	@cmp -s $(ECO_DESIGN).new $(ECO_DESIGN) && rm $(ECO_DESIGN).new || mv $(ECO_DESIGN).new $(ECO_DESIGN)
 	@echo "eco-src: $(ECO_PATCHES) applied in $(ECO_SRC)"
