@@ -16,12 +16,12 @@ gds = ["$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds"]
 
 # MODES
 [[mode]]
-name = "home_agent_7200_bump_offset"
+name = "func"
 sdc = ["constraints/home_agent.sdc"]
 vars = { UCLK_PERIOD = "1111" }
 
 [[mode]]
-name = "home_agent_7200_bump_offset"
+name = "shift"
 sdc = ["constraints/home_agent.sdc"]
 vars = { UCLK_PERIOD = "1111" }
 
@@ -34,7 +34,7 @@ reason = "scan flops, the spare flops among them, are swapped in or added and th
 
 # MACROS
 [[macro]]
-name = "home_agent_7200_bump_offset"
+name = "fakeregfile_128x64"
 model = ["rtl/macro/fakeregfile_128x64.sv"]
 
 # CROSSINGS
