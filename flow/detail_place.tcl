@@ -9,7 +9,30 @@ check_constraints
 # PORT BUFFERS
 # Every switching port gets its own buffer beside the pin, so the outside
 # driver and load see one cell and the port paths start and end alike.
-buffer_ports -inputs -outputs
+# Global placement's timing mode leaves buffers of its own, and where one
+# is a port's only load or driver, buffer_ports takes it as the port's
+# buffer wherever it was placed (release 1.0 has 65 ports so, up to 74 um
+# from the pin). The grade takes those out first and names an LVT buffer.
+set port_buffer_options {}
+if {[info exists port_buffers_at_pins] && $port_buffers_at_pins} {
+  set placement_buffers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {uclk rclk}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend placement_buffers [$inst getName]
+    }
+  }
+  puts "placement buffers on ports removed: [llength $placement_buffers]"
+  if {[llength $placement_buffers] > 0} {
+    remove_buffers {*}$placement_buffers
+  }
+  set port_buffer_options [list -buffer_cell $port_buffer_cell]
+}
+buffer_ports -inputs -outputs {*}$port_buffer_options
 
 # Repair may otherwise hang logic straight on a port when it rewrites a path
 # (fab_rsp_ready lost its buffer so), so every net between a pin and its own

@@ -17,6 +17,12 @@ set m7_width      0.62
 # pin stays where it is in the slot.
 set pin_keepout_widths {M5 0.216 M6 0.416 M7 0.60}
 
+# PORT BUFFERS
+# Each port's own buffer, LVT, with no buffer of global placement's between
+# it and the pin (runs/r13).
+set port_buffers_at_pins 1
+set port_buffer_cell     BUFx3_ASAP7_75t_L
+
 # SPARE CELLS
 # About 1% of the logic cells in groups on a 10 x 7 grid; the points on the
 # register-file row are left out.
