@@ -24,19 +24,19 @@ home_agent_7200,bench_mean_holding_cycles,155.936
 home_agent_7200,bench_reads_only_lines_per_cycle,0.27
 home_agent_7200,bench_reads_wbotoi_lines_per_cycle,0.4376
 home_agent_7200,bench_requests_per_cycle,0.2843
-home_agent_7200,cell_area_um2,10678.8
+home_agent_7200,cell_area_um2,10701.1
 home_agent_7200,core_area_um2,22890.5
 home_agent_7200,die_area_um2,24252.6
 home_agent_7200,excepted_endpoints,8
 home_agent_7200,exceptions,5
-home_agent_7200,hold_slack_ns,0.006367
+home_agent_7200,hold_slack_ns,0.009303
 home_agent_7200,max_delays_ns,2.111
 home_agent_7200,period_ns,1.111
-home_agent_7200,power_mw,75.0836
-home_agent_7200,setup_slack_ns,0.039418
+home_agent_7200,power_mw,75.1087
+home_agent_7200,setup_slack_ns,0.047439
 home_agent_7200,synth_cells,58170
 home_agent_7200,timed_endpoints,57886
-home_agent_7200,wire_length_um,704516
+home_agent_7200,wire_length_um,709607
 home_agent_eco,bench_cycles,4992
 home_agent_eco,bench_lines_per_cycle,0.5
 home_agent_eco,bench_mean_holding_cycles,154.814
