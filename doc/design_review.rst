@@ -271,3 +271,82 @@ in the specification around it.
      - low
      - Rewritten in the patch.
      - Not a test item.
+
+Speed grade 7200
+----------------
+
+The plan's section for the DDR5-7200 grade (``home_agent_7200``, uclk at
+900 MHz in the same slot) was reviewed from the requirements, the plan
+and the 800 MHz block's specification and run records, looking for the
+same three kinds of failure. Each finding was checked against the
+budget tables and the run records before the plan was fixed. The plan's
+grade section in :doc:`plan` gives it as fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The snoop data register to the read-return channel was read as a
+       1,117 ps path. That figure is the time available (1,250 less 38,
+       65 and 30 ps), so at 900 MHz the path has 978 ps like any other
+       register pair. The extra stage proposed for it moves the
+       read-return buffer writes, the ``fab_rdat`` beats and the
+       ``mc_wdat`` rewrite one cycle later, and the bench, which checks
+       content and the fixed latencies only, would still pass.
+     - high
+     - The item is removed. The grade is built from release 1.1's
+       sources, and an RTL change is allowed only where the equivalence
+       checker proves it equal to them (same registers, same next-state
+       functions), so no stage is added or moved. None was needed.
+     - ``make g7200-equiv-final`` (in ``make signoff``) proves the
+       grade's routed netlist equal to release 1.1's sources, and
+       ``make g7200-equiv`` (in CI) its placed netlist. Run 13.
+   * - 21
+     - Spare flops with every input tied have no clock, so the timer
+       reports unclocked register pins and sign-off's constrained check
+       fails, CI's early run too. Clocked but left off the chains, they
+       break full scan.
+     - medium
+     - Spare flops are LVT scan flops on uclk with D tied low, added
+       after global placement and before scan stitching and the clock
+       tree, so they join a chain and the tree. Only the spare gates
+       have every input tied.
+     - Sign-off's constrained check and the early run. The scan shift
+       simulation of the grade's routed netlist counts 62 of 62 spare
+       flops on the chains and shifts all 18 chains (13,631 flops).
+       ``scripts/spare_cells.py`` checks every group in the routed
+       DEF. Run 13.
+   * - 22
+     - At the worst offset of the bump rule, VSS dropped 19.3 mV
+       (2.76%) at 68.7 mW. Scaled to about 75 mW it is about 21.1 mV,
+       over the 21.0 mV limit. Restating the rule for this grade would
+       give the chip a tighter placement tolerance, so the slot would
+       no longer be the same.
+     - medium
+     - The bump rule stays (1.25 µm across, 2.5 µm along the M7
+       straps). M7 straps widen to 0.62 µm (29.7% of the tracks) and
+       M5 to 0.312 µm. M6 stays at 0.416 µm (19.1%), since its next
+       legal width passes 20%.
+     - Sign-off's ir check of the grade at the nominal offset and, in
+       ``signoff/home_agent_7200_bump_offset.toml``, at (+1.25, +2.5)
+       µm, both at the 900 MHz workload power; the grid share report.
+       Run 13.
+   * - 23
+     - "About 30 ps short" took the best 800 MHz layout on record
+       (+109.8 ps). Runs 06 and 08 gave +58.8 and +52.5 ps and the
+       flow's trials +7 to +107 ps, so a fresh layout at 1.111 ns can
+       start 30 to 130 ps short, and a 10% SLVT cap sized for 30 ps may
+       not close it.
+     - medium
+     - The plan expects 30 to 130 ps. The SLVT share is set from the
+       first routed trial, under the 25% limit.
+     - Run 13's first routed trial: setup by path group at SS, SLVT
+       share and hold buffers by class. It met timing at 1.5% SLVT
+       (sign-off +58.6 ps at SS), so the Vt plan moves SLVT off the
+       input ports' cones and short paths instead of adding it.

@@ -380,3 +380,111 @@ and together covered 168 windows, 64.6% of the die
 on the register-file row, 20 along the die's edge and 41 in the core,
 with a cluster east of the macros. The chip's own full-chip DRC is the
 first check of those windows and of the routing over the macros.
+
+The 900 MHz grade
+-----------------
+
+``home_agent_7200`` is the block for the DDR5-7200 part: release 1.1's
+function at uclk 900 MHz, laid out afresh in the same slot (run 13,
+``runs/r13_grade_7200.rst``). A chip takes one grade or the other for
+all its copies. ``make views`` writes the grade's views into
+``build/views-7200/`` with the same files and names as release 1.1's.
+
+These are the same as in the sections above: the die, the pins and
+their order on every edge (sign-off's ``frozen`` check against release
+1.0's routed DEF), the four orientations, the bump array and its
+placement rule, no routing over the block, rclk at 1.0 GHz, the ring
+and its two-cycle feed-through, the resets, shift mode at 100 MHz with
+18 chains on the same ports, the register files and the interface
+behaviour of release 1.1.
+
+What differs:
+
+- uclk is 1.111 ns. The fabric stop, the memory controller and the link
+  port run on the same 900 MHz clock.
+- The port budgets are the same shares of the shorter cycle:
+
+  ==========  =====  ==========  ===========================
+  ports       clock  outside     left to the neighbour
+  ==========  =====  ==========  ===========================
+  ``fab_``    uclk   391.072 ps  the rest of 1,111 ps
+  ``mc_``     uclk   444.4 ps    the rest of 1,111 ps
+  ``snp_``    uclk   555.5 ps    the rest of 1,111 ps
+  ``ring_``   rclk   400 ps      the rest of 1,000 ps
+  ==========  =====  ==========  ===========================
+
+- Clock arrival at the sinks, in ps, from ``clocks_MODE_CORNER.txt`` of
+  the grade's views (func and shift agree):
+
+  =====  ===================  =====================  =====================  =====================
+  clock  sinks                SS: least, mean, most  TT: least, mean, most  FF: least, mean, most
+  =====  ===================  =====================  =====================  =====================
+  uclk   12,987 registers     240, 259, 285          179, 195, 219          144, 159, 183
+  uclk   8 register files     156, 176, 203          123, 137, 158          105, 116, 133
+  rclk   644 registers        179, 186, 190          134, 140, 143          107, 114, 116
+  =====  ===================  =====================  =====================  =====================
+
+- Slack through the ports at those budgets, without a driving cell and
+  with 5 fF loads, in ps (``port_margins_MODE_CORNER.txt``), inputs /
+  outputs:
+
+  =========  ==========  ==========  ==========
+  ports      setup, SS   hold, SS    hold, FF
+  =========  ==========  ==========  ==========
+  ``fab_``   65 / 147    46 / 100    16.9 / 50.4
+  ``mc_``    68 / 114    23 / 114    7.0 / 44.9
+  ``snp_``   76 / 82     35 / 103    5.0 / 41.0
+  ``ring_``  270 / 244   36 / 78     14.9 / 33.3
+  ``scan_``  347 / 270   12 / 151    4.6 / 67.5
+  =========  ==========  ==========  ==========
+
+  The ``scan_`` row is the shift mode's, the others func. The block's
+  own hold slack behind its input pins at FF is 5.0 ps at the ``snp_``
+  inputs, 7.0 ps at the ``mc_`` inputs and 4.6 ps at ``scan_in`` and
+  ``scan_en``, against at least 12.8 ps in release 1.1. A chip that
+  times hold 4 to 6 ps worse flat than with the block alone must add
+  delay ahead of those inputs.
+- The views' port arcs agree with the block within 2 ps at every port
+  but one: ``fab_wdat_valid``'s setup arc is 2.74 ps optimistic at FF
+  (2.50 ps in shift mode), and ``make views`` fails its comparison there.
+  The chip should keep 3 ps back on that input until the cause is found.
+- Power is 75.08 mW on the workload at 900 MHz (55.95 mW of it in the
+  eight register files, with the specification's 2 mW a macro added in
+  the drop). The grid is wider to carry it at the same bumps: M5 straps
+  0.312 µm (28.2% of the tracks), M6 0.416 µm (19.1%, limit 20%), M7
+  0.62 µm (29.7%, limit 30%). Sign-off's drop at the nominal bump offset
+  is 16.2 mV (2.31%) on VDD and 15.2 mV (2.17%) on VSS, and at the worst
+  offset of the rule, (+1.25, +2.5) µm, 17.9 mV (2.55%) and 18.0 mV
+  (2.58%) (``signoff/home_agent_7200_bump_offset.toml``).
+- Each uclk scan chain holds 811 or 812 flops, the spare flops among
+  them (13,631 flops in all).
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries 62 groups of spare cells for a later metal-only
+change, on a 10 x 7 grid over the core (the points on the register-file
+row are left out), 682 cells in all, about 1% of the logic cells. Each
+group holds, named ``spare_C_R_`` by its grid column and row:
+
+==========  ============================================  =====
+name        cell                                          count
+==========  ============================================  =====
+``tie``     ``TIELOx1_ASAP7_75t_L``, drives the group's   1
+            net ``spare_C_R_lo``
+``g0-g1``   ``NAND2x1_ASAP7_75t_L``                       2
+``g2-g3``   ``NOR2x1_ASAP7_75t_L``                        2
+``g4-g5``   ``INVx1_ASAP7_75t_L``                         2
+``g6``      ``AOI21x1_ASAP7_75t_L``                       1
+``g7``      ``OAI21x1_ASAP7_75t_L``                       1
+``g8``      ``BUFx2_ASAP7_75t_L``                         1
+``f0``      ``SDFHx1_ASAP7_75t_L`` scan flop on uclk      1
+==========  ============================================  =====
+
+Every gate input and the flop's D are on the tie net, and the gate
+outputs are open. The gates are held out of repair. The flop's clock
+comes from the uclk tree, and its SE, SI and QN are on scan_en and its
+chain like any other flop's, so a change that uses one keeps its place
+in the chain and must keep SE and SI. ``runs/spare_cells_7200.csv``
+gives each group's place in the routed layout (lower-left cell corner
+and spread, in µm), written by ``scripts/spare_cells.py``.

@@ -807,6 +807,12 @@ tie cell. The flops are added after global placement and before scan
 stitching and the clock tree (``flow/spares.tcl``), so they join the
 chains and the tree.
 
+As built (run 13), the first routed trial at 1,111 ps met timing with
++58.6 ps at SS and 1.5% SLVT, the ports' short budgets, not the CAM
+cycle, set the worst paths, and the release layout signs off with
++47.4 ps, 3.5% SLVT (20 cells in the input ports' cones), 75.11 mW and
+a drop of 2.31% at the nominal bump offset.
+
 Measured figures
 ----------------
 

@@ -33,6 +33,10 @@ run  what                          commit    stage         WNS        TNS  hold 
 11c  release 1.1, --release run    a676415   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
 12a  DRC draws, seeds 11 to 14     b2bd7c6   drc only      n/a        n/a  n/a        n/a         0    n/a
 12b  drop at bump offsets          c49a2a5   ir only       n/a        n/a  n/a        n/a         n/a  n/a
+13a  grade 7200, first trial t1    616b1c0   sign-off      +58.6 ps   0    +12.6 ps   0           0    FAIL (frozen)
+13b  grade 7200, trials t2 to t9   partial   routed, flow  +4-+55     0    +11-+14    0           n/a  n/a
+13c  grade 7200, t7 recorded       3a62094   SIGNOFF PASS  +39.4 ps   0    +6.4 ps    0           0    10,679 µm²
+13d  grade 7200, t9 recorded       934884b   SIGNOFF PASS  +47.4 ps   0    +9.3 ps    0           0    10,701 µm²
 ===  ============================  ========  ============  =========  ===  =========  ==========  ===  ==============
 
 \* synthesis's own estimate before placement and repair, not a placed
@@ -44,7 +48,10 @@ without its buffer; run 09b failed equivalence after the chains'
 restitch moved a ring output, which commit ``c52a545`` fixed. Run 11
 is the ECO of release 1.1 on run 09c's layout, signed off with its own
 configuration (``home_agent_eco``); runs 12a and 12b ran single checks
-of the sign-off command on that layout.
+of the sign-off command on that layout. Runs 13 are the 900 MHz grade
+(``home_agent_7200``) at uclk 1.111 ns, whose WNS is at that period;
+13b gives the range of the flow's own figures over its trial layouts,
+none of them signed off.
 
 Records: r01_trial_synthesis.rst, r02_first_placement.rst,
 r03_placement_48_entries.rst, r04_mutants_and_coverage.rst,
@@ -52,4 +59,5 @@ r05_first_routed_pass.rst, r06_routed_and_signed_off.rst,
 r07_signoff_pass.rst, r08_second_review.rst, r09_closure_margins.rst
 (with ``round_trips.csv``), r10_release_1_0.rst,
 r11_release_1_1_eco.rst, r12_handoff_corrections.rst (with
-``drc_windows.csv``).
+``drc_windows.csv``), r13_grade_7200.rst (with ``spare_cells_7200.csv``,
+``drc_windows_7200.csv`` and ``grade_comparison.rst``).
