@@ -265,6 +265,12 @@ Other figures
   and 95.0% of control mutants, the same three survivors as release
   1.1.
 
+- DRC: sign-off's drc checks 52 of the die's 260 windows a run. The
+  recorded run's draw and seeds 11 to 14 (``make g7200-drc-draws``)
+  each found 0 violations and together covered 169 windows (65.0% of
+  the die). The 91 never drawn are 30 on the register-file row, 22 on
+  the die's edge and 39 in the core (``runs/drc_windows_7200.csv``).
+
 The figures of release 1.1 and of the grade side by side are in
 ``grade_comparison.rst`` (``make g7200-compare``).
 
