@@ -458,6 +458,10 @@ What differs:
   (2.58%) (``signoff/home_agent_7200_bump_offset.toml``).
 - Each uclk scan chain holds 811 or 812 flops, the spare flops among
   them (13,631 flops in all).
+- Five draws of sign-off's DRC windows on the grade's layout found no
+  violation and covered 169 of the 260 windows (65.0%); 30 of the 91
+  never drawn lie on the register-file row (``runs/drc_windows_7200.csv``,
+  run 13).
 
 Spare cells
 ~~~~~~~~~~~
