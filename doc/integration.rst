@@ -185,15 +185,15 @@ derate on this cell. So timed, every view agrees with the block at every
 port (2,293 ports, setup and hold) within these figures, in ps, view
 less block (``port_arcs.txt`` of the views, run 12):
 
-=====  ======  =====================  =====================
-mode   corner  setup, largest         hold, largest
-=====  ======  =====================  =====================
-func   SS      -1.02 (fab_rsp_valid)  -0.51
-func   TT      -0.52                  -0.34
-func   FF      -0.60                  -0.26
-shift  SS      -10.34 (snp_rsp_valid) -10.23 (fab_rsp_ready)
-shift  FF      -0.60                  -11.13 (fab_rsp_ready)
-=====  ======  =====================  =====================
+=====  ======  ======================  ======================
+mode   corner  setup, largest          hold, largest
+=====  ======  ======================  ======================
+func   SS      -1.02 (fab_rsp_valid)   -0.51
+func   TT      -0.52                   -0.34
+func   FF      -0.60                   -0.26
+shift  SS      -10.34 (snp_rsp_valid)  -10.23 (fab_rsp_ready)
+shift  FF      -0.60                   -11.13 (fab_rsp_ready)
+=====  ======  ======================  ======================
 
 A negative figure is pessimism of the view. No port is more than
 0.02 ps optimistic. The shift views ask up to 11.1 ps more than the

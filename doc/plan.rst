@@ -721,10 +721,14 @@ sources.
 item                           ``home_agent``          ``home_agent_7200``
 =============================  ======================  ======================
 uclk, functional               1,250 ps (800 MHz)      1,111 ps (900 MHz)
-rclk, shift, uncertainties     1,000 ps, 10 ns, 38/30/8 ps, unchanged
+rclk                           1,000 ps                1,000 ps
+shift, both clocks             10 ns                   10 ns
+setup uncertainty, uclk, rclk  38 ps, 30 ps            38 ps, 30 ps
+hold uncertainty               8 ps                    8 ps
 sources                        1.0 RTL (1.1 by ECO)    1.0 RTL with the 1.1
                                                        patch
-die, pins, pin order, bumps    195.696 x 123.930 µm, the same in both
+die                            195.696 x 123.930 µm    195.696 x 123.930 µm
+pins, pin order, bumps         release 1.0's           release 1.0's
 spare cells                    none                    1% of the logic cells
 =============================  ======================  ======================
 
