@@ -274,6 +274,27 @@ Other figures
 The figures of release 1.1 and of the grade side by side are in
 ``grade_comparison.rst`` (``make g7200-compare``).
 
+Release 1.2
+-----------
+
+From a clean checkout of commit ``934884b`` with an empty build folder,
+``make signoff`` (run 13e) gave ``SIGNOFF PASS home_agent: 29 passed``
+and ``SIGNOFF PASS home_agent_eco: 30 passed``, each with its record,
+every own check and the ECO's equivalence passing, and the drop of
+release 1.1 at the worst bump offset; then it built the grade, whose
+routed DEF equalled the recorded one byte for byte, and gave
+``SIGNOFF PASS home_agent_7200: 30 passed; not applicable: antenna,
+rebuilt, levels, faults`` (record 21 of 21), the equivalence of the
+routed netlist with release 1.1's sources, every own check and the drop
+at the worst bump offset (VDD 2.55%, VSS 2.58%). ``signoff run
+signoff/home_agent_7200.toml --release`` (run 13f) gave ``SIGNOFF PASS
+home_agent_7200: 30 passed`` on the same layout in the working checkout,
+whose scripts equal ``934884b``'s. CI passed on ``934884b`` with an empty
+HOME (``ci: 10 passed, 0 failed``, 980 s beside the ``make signoff``
+run). ``make views`` wrote the grade's 36 files and read back its LEF,
+five Liberty views and three SPEF files; the port-arc comparison failed
+at ``fab_wdat_valid`` as above.
+
 Not run or not checked
 ----------------------
 

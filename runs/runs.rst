@@ -37,6 +37,8 @@ run  what                          commit    stage         WNS        TNS  hold 
 13b  grade 7200, trials t2 to t9   partial   routed, flow  +4-+55     0    +11-+14    0           n/a  n/a
 13c  grade 7200, t7 recorded       3a62094   SIGNOFF PASS  +39.4 ps   0    +6.4 ps    0           0    10,679 µm²
 13d  grade 7200, t9 recorded       934884b   SIGNOFF PASS  +47.4 ps   0    +9.3 ps    0           0    10,701 µm²
+13e  make signoff, three levels    934884b   SIGNOFF PASS  +47.4 ps   0    +9.3 ps    0           0    10,701 µm²
+13f  grade 7200, --release run     934884b   SIGNOFF PASS  +47.4 ps   0    +9.3 ps    0           0    10,701 µm²
 13g  grade 7200, DRC draws         934884b   drc only      n/a        n/a  n/a        n/a         0    n/a
 13h  grade 7200, bump offset       934884b   ir only       n/a        n/a  n/a        n/a         n/a  n/a
 ===  ============================  ========  ============  =========  ===  =========  ==========  ===  ==============

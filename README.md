@@ -11,6 +11,8 @@ beside each memory controller.
 
 The block is built flat on ASAP7 with the metal stack cut to M7, at a uclk
 of 800 MHz, with 48 tracker entries and eight 128x64 register-file macros.
+A second grade, `home_agent_7200`, runs uclk at 900 MHz for the DDR5-7200
+part, with the same function in the same chip slot.
 
 ![Routed block](doc/layout.png)
 
@@ -19,6 +21,12 @@ run 09's layout; 195.7 x 123.9 µm, `make release-picture`): the
 write-data and read-return macros in MY and R0 pairs along the south
 edge, the ring band along the north edge, fabric pins on the west edge.
 
+![Routed 900 MHz grade](doc/layout_7200.png)
+
+The 900 MHz grade in the same slot (run 13d, `make g7200-picture`), with
+the same macro row, ring band and pins and its own placement, clock tree
+and wider M5 and M7 straps.
+
 ## Status
 
 RTL freeze is declared at commit `7ce48a1`. Later RTL changes need a
@@ -26,6 +34,30 @@ reason from a report, a review or a failing test. A second review of the
 plan changed the RTL in three places (the snoop state, the request
 promise and the slot free at RspIWb, run 08), and the outline stayed as
 frozen.
+
+**Release 1.2** adds the DDR5-7200 grade, `home_agent_7200`: release
+1.1's sources laid out afresh at uclk 1.111 ns (900 MHz) in the same
+slot, with its own settings (`flow/settings_7200.tcl`), targets
+(`flow/grade_7200.mk`, `make g7200-final`) and configuration
+(`signoff/home_agent_7200.toml`, which includes the grade's locked
+limits). Its function is release 1.1's, proved equal to those sources by
+the equivalence checker; its pins, pin order and outline are release
+1.0's (sign-off's `frozen` check); its grid is wider on M5 and M7, and it
+carries 62 groups of spare cells for later metal-only changes (run 13,
+`runs/r13_grade_7200.rst`). Release 1.2 is built from commit
+`934884b`. From a clean checkout of it with an empty build folder, `make
+signoff` rebuilt release 1.0 (`SIGNOFF PASS home_agent: 29 passed`) and
+its 1.1 ECO (`SIGNOFF PASS home_agent_eco: 30 passed`), each within its
+record, and then the grade (`SIGNOFF PASS home_agent_7200: 30 passed`,
+record included), with the equivalence of its routed netlist, every own
+check on each layout and the drop at the worst bump offset passing;
+the grade's DEF came out byte for byte equal to the one recorded. `signoff
+run signoff/home_agent_7200.toml --release` gave `SIGNOFF PASS
+home_agent_7200: 30 passed` on that layout, built in the working
+checkout with the same scripts. `make views` wrote and read back the
+grade's views, and its port-arc comparison fails at one port (below).
+CI passed on the same commit (runs 13e and 13f). The grade is signed
+off.
 
 **Release 1.1** answers a RdShared or RdOwn that reads an invalid
 directory code with Err instead of handling the code as I
@@ -64,7 +96,17 @@ has no LVS deck; the shift-mode views are up to 11.1 ps pessimistic at
 three ports, cause not found; sign-off's DRC covered 168 of the die's
 260 windows (64.6%) in five draws, and 31 of the 92 never drawn lie on
 the register-file row; the bump array must sit within 1.25 µm across and 2.5 µm along the M7 straps of its nominal offset, since the drop fails beyond it; the ID register does not tell 1.1
-from 1.0; the requester's side of the Err rule is not simulated.
+from 1.0; the requester's side of the Err rule is not simulated; in
+releases 1.0 and 1.1, 65 ports have as their port buffer a buffer of
+global placement's, up to 74 µm from the pin (the grade's flow takes
+those out, run 13). For the 900 MHz grade: its views' port arcs are
+2.74 ps optimistic at `fab_wdat_valid` (setup, FF), over the 2 ps bound,
+so `make views` fails its comparison there, cause not found; the block
+keeps only 4.6 to 7.0 ps of hold behind its `scan_`, `snp_` and `mc_`
+inputs at FF in its views (release 1.1: 12.8 ps); 2,592 hold buffers on
+port-input registers; no change has used the spare cells yet.
+
+Release 1.1, `home_agent` at 800 MHz:
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -93,8 +135,33 @@ from 1.0; the requester's side of the Err rule is not simulated.
 | mutants | 85% and 70% | 93.3%, 95.0% | run 11 |
 | die area (goal) | at most 24,253 µm² | 24,252.6 µm² | run 11 |
 
-`runs/runs.rst` keeps every run with its figures, and each record says
-what was run and what was not.
+The 900 MHz grade, `home_agent_7200` (run 13d is its recorded sign-off
+run on commit `934884b`):
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| uclk setup, SS, routed | 1.111 ns | slack +47.4 ps (func), +745.6 ps (shift) | run 13d, `934884b` |
+| hold, SS and FF, both modes | ≥ 0 | +9.3 ps (FF), +18.9 ps (SS) | run 13d |
+| rclk setup, SS | 1.0 ns | +266.7 ps | run 13d |
+| fixed latencies, feed-through | release 1.1's | the 1.1 bench's assertions pass at `+period_ns=1.111`; two rclk flops a bit in the routed netlist | run 13d, `make g7200-checks` |
+| throughput, workload at 900 MHz | at least 0.5 lines per cycle | 0.5000 | run 13d |
+| equivalence with release 1.1's sources | equal | placed and routed netlists proved equal | `make g7200-equiv`, `make g7200-equiv-final` |
+| same slot | ports, pins, pin order, outline of release 1.0 | 0 changes | run 13d (`frozen`) |
+| SLVT share | at most 25% | 3.5%; 20 SLVT cells in the input ports' cones, 8 on short paths | run 13d, `scripts/slvt_summary.py` |
+| grid share of M6, M7 | at most 20%, 30% | 19.1%, 29.7% | run 13d, `scripts/grid_share.py` |
+| static IR drop at 75.11 mW | at most 3% per rail | VDD 2.31% (16.2 mV), VSS 2.17% (15.2 mV) at the nominal bump offset; VDD 2.55%, VSS 2.58% at the worst offset allowed, (+1.25, +2.5) µm | run 13d; run 13h, `make g7200-bump-offset-ir` |
+| cells by stage | at most 100,000 | 58,170 synthesized, 67,841 placed (682 spare cells), 71,427 after the tree, 73,073 routed | run 13d, `make closure-report` |
+| hold buffers | | 3,899, of them 2,592 on port-input registers | run 13d |
+| spare cells | about 1% of the logic cells | 62 groups, 682 cells, 62 scan flops on the chains | `make g7200-checks` |
+| DRC, LVS, routing | no violation | 0, pass, 0; DRC on 52 of 260 windows a run, 169 (65.0%) in five draws, 0 violations in each | run 13d; run 13g |
+| Liberty views against the block | within 2 ps optimistic | every port but one; `fab_wdat_valid` setup 2.74 ps optimistic at FF (listed miss) | `make views` |
+| bench coverage | 90% lines and branches | 99.82% lines, 99.76% branches | run 13d |
+| mutants | 85% and 70% | 93.3%, 95.0% | run 13d |
+| die area (goal) | at most 24,253 µm² | 24,252.6 µm² | run 13d |
+
+`runs/grade_comparison.rst` sets release 1.1's and the grade's sign-off
+figures side by side. `runs/runs.rst` keeps every run with its figures,
+and each record says what was run and what was not.
 
 ## Using the repository
 
@@ -111,12 +178,14 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the bench and mutants through the sign-off command, the
-release 1.1 bench on the patched copy, synthesis
-and placement with the floorplan check, the equivalence proof of the
-placed netlist, the tree stage's checks (equivalence, feed-through and
-scan shift of its netlist) and the early sign-off run, and ends with one line
-`ci: N passed, N failed`. It took 15 minutes on 15 cores beside a
-sign-off run (commit `a676415`).
+release 1.1 bench on the patched copy, synthesis and placement with the
+floorplan check, the equivalence proof of the placed netlist, the tree
+stage's checks (equivalence, feed-through and scan shift of its netlist)
+and the early sign-off run, then for the 900 MHz grade its bench at
+900 MHz, synthesis and placement with the floorplan check, the
+equivalence proof of its placed netlist and its early run, and ends with
+one line `ci: N passed, N failed`. It took 16 minutes (980 s) on 15
+cores beside a `make signoff` run (commit `934884b`).
 
 | target | what it does |
 |---|---|
@@ -125,14 +194,18 @@ sign-off run (commit `a676415`).
 | `make groute` | global route and the congestion report |
 | `make final` | clock trees, routing, ECO and the GDS on the seven-layer stack |
 | `make equiv` | equivalence of the placed netlist with the RTL |
-| `make signoff` | everything from a clean checkout, then the whole sign-off run and the own checks, for release 1.0 and then for the ECO of release 1.1 |
+| `make signoff` | everything from a clean checkout, then the whole sign-off run and the own checks, for release 1.0, for the ECO of release 1.1 and for the 900 MHz grade |
 | `make eco-final` | the release 1.1 ECO: patched sources, their synthesis, `eco/layout.tcl` on the 1.0 database and the GDS, in `build/eco/` |
 | `make eco-signoff` | sign-off of the ECO layout, its equivalence with the patched RTL and the own checks on it |
 | `make eco-bench` | the patched bench through the sign-off command (in CI) |
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, port registers, feed-through, 80-entry deadlock run |
 | `make tree-checks` | equivalence, feed-through and scan shift of the clock tree stage's netlist |
 | `make closure-report` | hold buffers by class, register-file slacks, instances by stage and the drop by layer, into `build/reports/` |
-| `make views` | the hand-off views of release 1.1 by mode and corner, read back and compared with the block at every port, with the grid and drop report and a manifest, into `build/views/` (after `make signoff`) |
+| `make g7200-final` | the 900 MHz grade from synthesis to GDS in `build/g7200/` (`make g7200-place`, `g7200-route` and the rest stop earlier) |
+| `make g7200-signoff` | the grade's sign-off run, the equivalence of its routed netlist with release 1.1's sources, its own checks and the drop at the worst bump offset |
+| `make g7200-bench`, `g7200-early`, `g7200-equiv` | the grade's bench at 900 MHz, its early run and the equivalence of its placed netlist (in CI) |
+| `make g7200-drc-draws`, `g7200-compare`, `g7200-picture` | four more DRC window draws and their union, the figure table beside release 1.1, the picture |
+| `make views` | the hand-off views of release 1.1 and then of the grade by mode and corner, read back and compared with the block at every port, with the grid and drop report and a manifest, into `build/views/` and `build/views-7200/` (after `make signoff`) |
 | `make release-picture` | the README's picture of the released layout |
 | `make model` | the Murphi models (outside CI) |
 
