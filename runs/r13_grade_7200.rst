@@ -27,8 +27,9 @@ What was added for the grade
 - The grade's pins are placed in release 1.0's slots, counted from
   release 1.0's strap widths (``pin_keepout_widths``).
 - The release 1.0 layout was rebuilt after each of these script changes
-  and its routed DEF came out byte for byte equal to the release 1.0
-  build of run 11, so neither release moved.
+  (last at commit ``0a12227``) and its routed DEF came out byte for byte
+  equal to the release 1.0 build of run 11. Release 1.1's ECO, built on
+  it, passed its record in run 13e.
 
 First routed trial (t1)
 -----------------------
@@ -291,9 +292,11 @@ signoff/home_agent_7200.toml --release`` (run 13f) gave ``SIGNOFF PASS
 home_agent_7200: 30 passed`` on the same layout in the working checkout,
 whose scripts equal ``934884b``'s. CI passed on ``934884b`` with an empty
 HOME (``ci: 10 passed, 0 failed``, 980 s beside the ``make signoff``
-run). ``make views`` wrote the grade's 36 files and read back its LEF,
-five Liberty views and three SPEF files; the port-arc comparison failed
-at ``fab_wdat_valid`` as above.
+run). ``make views`` in the same clean checkout wrote release 1.1's
+views (port arcs pass) and the grade's 36 files, with manifests naming
+``934884b``, and read back the grade's LEF, five Liberty views and three
+SPEF files; the grade's port-arc comparison failed at ``fab_wdat_valid``
+as above, so the target exits with an error.
 
 Not run or not checked
 ----------------------
