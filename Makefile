@@ -18,6 +18,7 @@ include model/murphi/model.mk
 include tests/checks.mk
 include eco/eco.mk
 include flow/grade_7200.mk
+include eco/eco_7200.mk
 
 SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml

@@ -9,8 +9,9 @@ writes the line back with the new directory when needed. A 320-bit ring
 bus passes through the block on its own clock.
 
 This page states what is seen at the ports and registers in release
-1.1. It is the reference for the testbench and the reference model in
-``model/``.
+1.3, the 900 MHz grade with the CONTROL register. Where an earlier release
+differs, the section says so. It is the reference for the testbench and
+the reference model in ``model/``.
 
 Conventions
 -----------
@@ -51,7 +52,7 @@ Ports
 =====================  ===  =====  ======  ========================================
 port                   dir  width  edge    meaning
 =====================  ===  =====  ======  ========================================
-uclk                   in   1      south   controller clock, 800 MHz
+uclk                   in   1      south   controller clock, 900 MHz (800 MHz in 1.0, 1.1)
 urst_n                 in   1      south   uclk domain reset, active low, asynchronous
 rclk                   in   1      west    ring clock, 1.0 GHz
 rrst_n                 in   1      west    ring reset, active low, asynchronous
@@ -218,7 +219,7 @@ uncorrectable directory error of that line and must not retry the read.
 
 Release 1.0 handles an invalid code read by RdShared or RdOwn as I. The
 read then completes as from I, writes the new directory and counts one
-protocol error. The ID register reads the same in both releases.
+protocol error. The ID register reads the same in releases 1.0 to 1.2.
 
 A snoop goes only to recorded holders other than the requester whose bit
 in SNOOP_EN is 1. A holder that is not snooped is handled as if it had
@@ -444,9 +445,10 @@ address bits are ignored. Every register is 32 bits.
 =====  ==========  ====  ===========  =========================================
 index  name        type  reset        contents
 =====  ==========  ====  ===========  =========================================
-0x00   ID          RO    0x48410130   bits 7:0 N_ENTRIES, 15:8 version 1
+0x00   ID          RO    0x48410230   bits 7:0 N_ENTRIES, 15:8 version 2
 0x01   SNOOP_EN    RW    0x0000000f   bit k: socket k may be snooped
 0x02   SOCKET_MAP  RW    0x000000e4   bits 2k+1:2k: link socket ID of socket k
+0x03   CONTROL     RW    0x00000000   bit 0 FREEZE: the RC counters hold
 0x10   READS       RC    0            reads completed (rdat, CmpOwn or Err)
 0x11   WRITEBACKS  RC    0            writebacks completed (CmpWb or Err)
 0x12   SNOOPS      RC    0            snoops issued
@@ -454,10 +456,11 @@ index  name        type  reset        contents
 0x14   ERRORS      RC    0            protocol errors counted
 =====  ==========  ====  ===========  =========================================
 
-- RC counters count up by one per event, wrap at 2^32, and are cleared
-  by any CfgWr to them.
+- RC counters count up by one per event while FREEZE is 0, wrap at
+  2^32, and are cleared by any CfgWr to them.
 - SNOOP_EN and SOCKET_MAP read back all 32 bits written. Only bits 3:0
   and 7:0 act.
+- CONTROL keeps bit 0 alone. Bits 31:1 read 0 whatever was written.
 - A CfgWr to a read-only or unused index is answered and changes
   nothing. A CfgRd of an unused index returns 0.
 - A snoop response is taken as from the lowest socket k that maps to
@@ -467,6 +470,58 @@ index  name        type  reset        contents
   write is answered. Snoops already issued are counted and answered as
   issued.
 - Counter reads are not ordered against traffic in flight.
+
+The register map depends on the release. In releases 1.0 to 1.2 index
+0x03 is unused, so a CfgRd of it returns 0 and the counters never hold.
+
+=======  =======================  ==========  =======================
+release  level                    ID          CONTROL
+=======  =======================  ==========  =======================
+1.0      ``home_agent``           0x48410130  none
+1.1      ``home_agent_eco``       0x48410130  none
+1.2      ``home_agent_7200``      0x48410130  none
+1.3      ``home_agent_7200_eco``  0x48410230  index 0x03, bit 0 FREEZE
+=======  =======================  ==========  =======================
+
+Counter freeze
+--------------
+
+While FREEZE is 1 the five RC counters hold their values, and the
+events they would count are lost, the unknown opcodes counted in ERRORS
+included. A CfgWr to a counter still clears it while FREEZE is 1, and
+the counter then stays at 0 until FREEZE is cleared.
+
+A config write takes effect at the uclk edge after the one at which its
+CfgWr transfers on ``fab_req_``. FREEZE is written at that edge, as
+SNOOP_EN and SOCKET_MAP are. For a CfgWr of CONTROL taken at edge t:
+
+- An event counted at edge t+1, the edge of the write, follows the old
+  value of FREEZE, as do the events before it.
+- Every event from edge t+2 on follows the new value.
+- The CfgWrAck leaves after edge t+1, so every event counted after the
+  write is answered follows the new value.
+
+Each event is counted at one edge:
+
+==========  ================================================================
+counter     event, and the uclk edge that counts it
+==========  ================================================================
+READS       beat 1 on ``fab_rdat_``, or the read's CmpOwn or Err on
+            ``fab_rsp_``, at its transfer
+WRITEBACKS  the writeback's CmpWb or Err on ``fab_rsp_``, at its transfer
+SNOOPS      the snoop on ``snp_req_``, at its transfer
+MEM_WRITES  the write command on ``mc_cmd_``, at its transfer
+ERRORS      an unknown opcode, at the edge after the one that takes it
+==========  ================================================================
+
+An unknown opcode therefore follows FREEZE as the config packets ahead
+of it left it. The other protocol errors are counted when the resolver
+or the snoop response input handles them, some edges after the transfer
+that brought them, so their edge is not fixed at the ports.
+
+urst_n clears FREEZE with the other registers, so a uclk reset in
+mid-freeze ends the freeze. A CfgRd of CONTROL taken in the first cycle
+after the readies rise again returns 0, and the counters count from 0.
 
 Resets
 ------

@@ -1,0 +1,78 @@
+include = ["signoff/home_agent_7200.limits.toml", "signoff/home_agent_7200.power.toml"]
+name = "home_agent_7200_eco"
+design = "build/e7200/design.json"
+
+# Release 1.3: release 1.2's layout of the 900 MHz grade with the ID version
+# and the CONTROL register made of its spare cells by eco/layout_7200.tcl,
+# metal only. The sources are the patched copy that make e7200-src writes;
+# the bench runs at +period_ns=1.111, the workload's activity with them.
+[files]
+synth = "build/e7200/synth/home_agent.v"
+def = "build/e7200/pnr/final.def"
+gds = "build/e7200/pnr/final.gds"
+
+# FROZEN
+# Release 1.2's routed layout, as make rebuilds it; the ECO stage first
+# checks it against the committed fingerprint of the release.
+[frozen]
+start = "build/g7200/pnr/final.def"     # as DEF: the sign-off reader takes no newer database schema
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+
+# GOALS OF THE CHANGE
+# Spare cells only. The rerouted nets are the stage's own count with room
+# for the router's reroutes of neighbours (runs/r14_eco_7200.rst).
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
+
+# PLATFORM
+[platform]
+lef = ["build/stack/asap7_tech_m7.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
+gds = ["$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds"]
+
+# MODES
+# The SDC takes the grade's uclk period from UCLK_PERIOD, in ps.
+[[mode]]
+name = "func"
+sdc = ["constraints/home_agent.sdc"]
+vars = { UCLK_PERIOD = "1111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/home_agent.sdc"]
+vars = { UCLK_PERIOD = "1111" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, the spare flops among them, are swapped in or added and the 18 chains stitched by the layout flow, and the RTL ties scan_out to 0"
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro/fakeregfile_128x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["urst_n", "rrst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer of its own domain"
+
+# POWER
+[power]
+mode = "func"
