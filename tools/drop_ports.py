@@ -25,10 +25,25 @@ def drop_ports(text, top, ports):
     return text
 
 
+def rename_instances(text, renames):
+    # A spare register that an ECO used keeps its layout name; the checker
+    # pairs registers by name, so the copy gives it the RTL register's.
+    for rename in renames:
+        old, sep, new = rename.partition(":")
+        if not sep or not old or not new:
+            sys.exit(f"drop_ports: bad rename {rename}")
+        pattern = re.compile(r"^(\s*\S+\s+)" + re.escape(old) + r"(\s*\()", re.M)
+        text, count = pattern.subn(lambda match: match.group(1) + "\\" + new + " " + match.group(2), text)
+        if count != 1:
+            sys.exit(f"drop_ports: {count} instances named {old}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", required=True)
+    parser.add_argument("--rename", action="append", default=[], metavar="OLD:NEW")
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -36,6 +51,7 @@ def main():
     with open(args.netlist) as source:
         text = source.read()
     text = drop_ports(text, args.top, args.port)
+    text = rename_instances(text, args.rename)
     with open(args.output, "w") as target:
         target.write(text)
 

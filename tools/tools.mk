@@ -106,6 +106,7 @@ EQUIV_RESET        ?= urst_n:0 rrst_n:0
 EQUIV_RESET_CYCLES ?= 4
 EQUIV_IGNORED      ?= TAPCELL_ASAP7_75t_L
 EQUIV_WALL_S       ?= 3600
+EQUIV_RENAME       ?=
 
 empty :=
 space := $(empty) $(empty)
@@ -115,7 +116,7 @@ quoted = $(subst $(space),$(comma)$(space),$(strip $(foreach word,$(1),'$(word)'
 EQUIV_WORDS = $(shell $(EQCHECK) --version 2>/dev/null) $(shell $(GATESYN) --version 2>/dev/null) \
   top=$(TOP) entries=$(N_ENTRIES) clocks=$(EQUIV_CLOCKS) dropped=$(EQUIV_DROPPED) \
   reset=$(EQUIV_RESET) cycles=$(EQUIV_RESET_CYCLES) \
-  ignored=$(EQUIV_IGNORED) wall=$(EQUIV_WALL_S) libs=$(SYNTH_LIBS) rtl=$(RTL_FILES)
+  ignored=$(EQUIV_IGNORED) wall=$(EQUIV_WALL_S) libs=$(SYNTH_LIBS) rtl=$(RTL_FILES) $(if $(EQUIV_RENAME),rename=$(EQUIV_RENAME))
 
 EQUIV_STEPS = \
   test -f $(EQUIV_NETLIST) || { echo "equiv: no netlist $(EQUIV_NETLIST)"; exit 1; }; \
@@ -125,7 +126,7 @@ EQUIV_STEPS = \
     --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
     > $(EQUIV_DIR)/ref.log 2>&1 && \
   $(PYTHON) tools/drop_ports.py --top $(TOP) $(addprefix --port ,$(EQUIV_DROPPED)) \
-    $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v && \
+    $(addprefix --rename ,$(EQUIV_RENAME)) $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v && \
   cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages && \
   golden_x=free && \
   if grep -Eq '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings; then \
