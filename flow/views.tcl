@@ -40,8 +40,97 @@ if {$view_mode eq "func"} {
 # The writer puts the session's derates into the setup and hold arcs only.
 # The clock-to-output arcs and clock-tree paths stay nominal, and the chip
 # must derate them as cell delays, without -cell_check on this cell.
-write_timing_model -corner $view_corner -library_name ${design}_${view_mode}_$view_corner \
-  [file join $views_dir ${design}_${view_mode}_$view_corner.lib]
+set view_file [file join $views_dir ${design}_${view_mode}_$view_corner.lib]
+write_timing_model -corner $view_corner -library_name ${design}_${view_mode}_$view_corner $view_file
+
+# ARCS BETWEEN OUTPUTS OF A CELL
+# The writer leaves every path that takes an arc from one output of a cell
+# to another (CON to SN in FAx1) out of the setup arcs, though it keeps it
+# in the hold arcs, and the block and the chip's flat timing take it. Such
+# arcs are cut for a moment, and each input's setup tables are raised, rise
+# and fall apart, by the slack that its worst path gains.
+set joined_arcs [dict create]
+foreach cell [get_lib_cells */*] {
+  set outputs {}
+  foreach pin [get_lib_pins -of_objects $cell] {
+    if {[get_property $pin direction] eq "output"} {
+      lappend outputs [get_name $pin]
+    }
+  }
+  foreach arc [get_timing_edges -of_objects $cell] {
+    regexp {^\S+ (\S+) -> (\S+)$} [get_property $arc full_name] -> from to
+    if {$from in $outputs} {
+      dict set joined_arcs [list $cell $from $to] 1
+    }
+  }
+}
+
+# Paths that end at an output become arcs of their own, not setup arcs.
+proc input_setup_slacks {} {
+  set slacks [dict create]
+  foreach port [all_inputs -no_clocks] {
+    foreach edge {rise fall} {
+      foreach path [find_timing_paths -${edge}_from $port -path_delay max -sort_by_slack \
+                      -group_path_count 10 -endpoint_path_count 1] {
+        if {![get_property [get_property $path endpoint] is_port]} {
+          dict set slacks [get_name $port] $edge [get_property $path slack]
+          break
+        }
+      }
+    }
+  }
+  return $slacks
+}
+
+set full_slacks [input_setup_slacks]
+dict for {arc _} $joined_arcs {
+  lassign $arc cell from to
+  set_disable_timing -from $from -to $to $cell
+}
+set cut_slacks [input_setup_slacks]
+dict for {arc _} $joined_arcs {
+  lassign $arc cell from to
+  unset_disable_timing -from $from -to $to $cell
+}
+
+set setup_raise [dict create]
+dict for {port edges} $full_slacks {
+  dict for {edge slack} $edges {
+    set raise [expr {[dict get $cut_slacks $port $edge] - $slack}]
+    if {$raise > 0.005} {
+      dict set setup_raise $port $edge $raise
+      puts [format "views: setup of %s (%s) raised by %.2f ps" $port $edge $raise]
+    }
+  }
+}
+
+if {[dict size $setup_raise] > 0} {
+  set channel [open $view_file]
+  set lines [split [read -nonewline $channel] \n]
+  close $channel
+  set pin ""
+  set check ""
+  set edge ""
+  set edited {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("(.+)"\) \{$} $line -> pin]} {
+      set check ""
+    } elseif {[regexp {^\s*timing_type : (\S+);} $line -> check]} {
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+    } elseif {[regexp {^\s*\}} $line]} {
+      set edge ""
+    } elseif {$edge ne "" && [string match setup_* $check] && [dict exists $setup_raise $pin $edge]
+              && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head values tail]} {
+      set raise [dict get $setup_raise $pin $edge]
+      set values [lmap value [split $values ,] {format %.2f [expr {$value + $raise}]}]
+      set line $head[join $values ,]$tail
+    }
+    lappend edited $line
+  }
+  set channel [open $view_file w]
+  puts $channel [join $edited \n]
+  close $channel
+}
 
 # CONSTRAINTS OF THE MODE
 if {$view_corner eq $setup_corner} {
