@@ -43,8 +43,9 @@ early: place
 
 # The whole sign-off run, then the project's own checks on the same layout,
 # for release 1.0 and then for the ECO of release 1.1 on it, the drop of
-# release 1.1 at the worst bump offset allowed, and then the same for the
-# 900 MHz grade. Every part runs, and the target fails if any does.
+# release 1.1 at the worst bump offset allowed, then the same for the
+# 900 MHz grade and for release 1.3, its metal-only ECO, whose run is
+# recorded. Every part runs, and the target fails if any does.
 signoff: final
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)-full || status=1; \
@@ -53,6 +54,7 @@ signoff: final
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory bump-offset-ir || status=1; \
 	$(MAKE) --no-print-directory g7200-signoff || status=1; \
+	$(MAKE) --no-print-directory e7200-signoff || status=1; \
 	exit $$status
 
 # CLOCK TREE STAGE CHECKS
@@ -68,7 +70,8 @@ tree-checks: cts
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary counts them, so one failure does not hide the next.
-CI_STEPS = function eco-bench place equiv tree-checks early g7200-bench g7200-place g7200-equiv g7200-early
+CI_STEPS = function eco-bench place equiv tree-checks early g7200-bench g7200-place g7200-equiv g7200-early \
+  e7200-bench e7200-wrap e7200-equiv e7200-early
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -106,21 +109,26 @@ VIEW_ARC_TOLERANCE ?= 2.0
 VIEW_ARC_PESSIMISM ?= 12.0
 
 # make views writes release 1.1's, from the ECO's layout and sign-off run,
-# and then the 900 MHz grade's in build/views-7200. view-files takes any
-# layout folder and its last stage.
+# then the 900 MHz grade's in build/views-7200 and release 1.3's in
+# build/views-7200-eco. view-files takes any layout folder and its last
+# stage.
 VIEW_STAGE   ?= 8_eco
 VIEW_NAME    ?= $(TOP)
 VIEW_SOURCES ?= signoff/$(TOP).power.toml
 export VIEW_STAGE
 
 .PHONY: views view-files
-views: eco-final g7200-final
+views: eco-final g7200-final e7200-final
 	@status=0; \
 	$(MAKE) --no-print-directory view-files PNR_DIR=$(ECO_PNR_DIR) VIEW_STAGE=9_eco \
 	  VIEW_SIGNOFF=$(SIGNOFF_OUT)-eco VIEW_NAME=$(TOP)_eco || status=1; \
 	$(MAKE) --no-print-directory view-files PNR_DIR=$(G7200_PNR_DIR) PNR_SETTINGS=$(G7200_SETTINGS) \
 	  VIEWS_DIR=build/views-7200 CHECKS_DIR=$(G7200_DIR)/checks VIEW_SIGNOFF=$(G7200_SIGNOFF) \
 	  VIEW_NAME=$(TOP)_7200 VIEW_SOURCES=signoff/$(TOP)_7200.power.toml || status=1; \
+	$(MAKE) --no-print-directory view-files PNR_DIR=$(E7200_PNR_DIR) PNR_SETTINGS=$(G7200_SETTINGS) \
+	  VIEW_STAGE=9_eco VIEWS_DIR=build/views-7200-eco CHECKS_DIR=$(E7200_DIR)/checks \
+	  VIEW_SIGNOFF=$(E7200_SIGNOFF) VIEW_NAME=$(TOP)_7200_eco VIEW_SOURCES=signoff/$(TOP)_7200.power.toml \
+	  || status=1; \
 	exit $$status
 
 view-files:

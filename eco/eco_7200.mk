@@ -96,9 +96,13 @@ e7200-timing:
 	test $$status -eq 0 || echo "e7200-timing: negative slack or a failed run, see $(PNR_LOGS)/9_eco_timing_*.log"; \
 	exit $$status
 
+# The spare flop that holds FREEZE takes the RTL register's name in the
+# checker's copy of the netlist, so that the two are paired by name.
 e7200-equiv-final: e7200-final
+	@freeze=$$(awk -F, '$$5 == "freeze" && $$2 ~ /^SDFH/ {print $$1}' $(E7200_PNR_DIR)/9_eco_spares.csv); \
+	test -n "$$freeze" || { echo "e7200-equiv-final: no FREEZE flop in 9_eco_spares.csv"; exit 1; }; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(E7200_PNR_DIR)/final.v EQUIV_NAME=e7200_final \
-	  $(E7200_VARS)
+	  EQUIV_RENAME=$$freeze:u_cfg_regs.control_freeze EQUIV_STAGES=$(G7200_SYNTH_DIR)/stages $(E7200_VARS)
 
 # The project's own checks on the ECO's layout.
 e7200-checks:
@@ -112,9 +116,11 @@ e7200-checks:
 	  --used $(E7200_PNR_DIR)/9_eco_spares.csv --csv runs/spare_cells_7200_eco.csv || status=1; \
 	exit $$status
 
+# The run writes its figures to runs/signoff.csv (--record).
+E7200_RECORD ?= --record
 e7200-signoff: e7200-final
 	@status=0; \
-	$(SIGNOFF) run $(E7200_CONFIG) -j $(SIGNOFF_CORES) --out $(E7200_SIGNOFF) || status=1; \
+	$(SIGNOFF) run $(E7200_CONFIG) -j $(SIGNOFF_CORES) $(E7200_RECORD) --out $(E7200_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory e7200-equiv-final || status=1; \
 	$(MAKE) --no-print-directory e7200-checks || status=1; \
 	$(MAKE) --no-print-directory e7200-bump-offset-ir || status=1; \
@@ -148,3 +154,32 @@ e7200-fingerprint-test: g7200-final
 	fi
 	@grep -h 'base_fingerprint\|FLOW-ERROR' $(E7200_DIR)/moved-eco/logs/9_eco.log
 	@echo "e7200-fingerprint-test: the stage refused the moved start, as it must"
+
+# THE COUNTER WRAP
+# Sign-off's bench may not reach into the block, so the wrap case runs from
+# a top of its own that preloads the five counters just below 2^32.
+E7200_BENCH_FILES = $(shell test -f $(E7200_DESIGN) && $(PYTHON) -c 'import json, sys; \
+  d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(E7200_DESIGN))
+.PHONY: e7200-wrap
+e7200-wrap: e7200-src
+	$(MAKE) --no-print-directory sim SIM_DIR=$(E7200_DIR)/sim SIM_TOP=ha_counter_wrap_tb \
+	  SIM_FILES="$(E7200_BENCH_FILES) $(E7200_SRC)/tb/ha_counter_wrap_tb.sv" \
+	  SIM_PLUSARGS="+test=control +case=10 $(E7200_PLUSARGS)"
+	@find $(E7200_DIR)/sim -name sim.log -path '*ha_counter_wrap_tb*' | xargs grep -h 'every counter wrapped' \
+	  || { echo "e7200-wrap: no counter wrapped"; exit 1; }
+
+# Slack at the loads of the changed nets before and after the ECO, for the
+# run record (runs/eco_7200_paths.csv, generated here).
+.PHONY: e7200-paths
+e7200-paths:
+	@mkdir -p $(E7200_DIR)/paths
+	PATHS_DB=$(E7200_PNR_DIR)/9_eco.odb PATHS_SPEF=$(E7200_PNR_DIR)/9_eco.spef \
+	  PATHS_NETS=$(E7200_PNR_DIR)/9_eco_nets.txt PATHS_PINS=$(E7200_DIR)/paths/pins.txt \
+	  PATHS_OUT=$(E7200_DIR)/paths/after.txt $(PNR_ENV) PNR_SETTINGS=$(G7200_SETTINGS) \
+	  $(PNR) eco/paths_7200.tcl > $(E7200_DIR)/paths/after.log 2>&1 || { tail $(E7200_DIR)/paths/after.log; exit 1; }
+	PATHS_DB=$(G7200_PNR_DIR)/8_eco.odb PATHS_SPEF=$(G7200_PNR_DIR)/7_route.spef \
+	  PATHS_PINS=$(E7200_DIR)/paths/pins.txt PATHS_OUT=$(E7200_DIR)/paths/before.txt \
+	  $(PNR_ENV) PNR_SETTINGS=$(G7200_SETTINGS) \
+	  $(PNR) eco/paths_7200.tcl > $(E7200_DIR)/paths/before.log 2>&1 || { tail $(E7200_DIR)/paths/before.log; exit 1; }
+	$(PYTHON) scripts/eco_paths.py $(E7200_DIR)/paths/before.txt $(E7200_DIR)/paths/after.txt \
+	  --csv runs/eco_7200_paths.csv
