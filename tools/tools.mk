@@ -156,6 +156,42 @@ equiv:
 	  $(EQUIV_WORDS), $(EQUIV_DIR)/eqcheck.out, \
 	  $(EQUIV_STEPS))
 
+# NETLIST AGAINST NETLIST
+# The final netlist against a netlist that the target above proved equal
+# to the RTL (EQUIV_GOLDEN). An ECO's netlist stands far from every
+# synthesis stage of its RTL, where the direct search did not end.
+EQUIV_GOLDEN ?=
+
+EQUIV_NETLIST_STEPS = \
+  test -f $(EQUIV_NETLIST) -a -f "$(EQUIV_GOLDEN)" \
+    || { echo "equiv-netlists: no netlist $(EQUIV_NETLIST) or golden $(EQUIV_GOLDEN)"; exit 1; }; \
+  rm -rf $(EQUIV_DIR)/in && mkdir -p $(EQUIV_DIR)/in && \
+  $(PYTHON) tools/drop_ports.py --top $(TOP) $(addprefix --port ,$(EQUIV_DROPPED)) \
+    $(EQUIV_GOLDEN) $(EQUIV_DIR)/in/golden.v && \
+  $(PYTHON) tools/drop_ports.py --top $(TOP) $(addprefix --port ,$(EQUIV_DROPPED)) \
+    $(addprefix --rename ,$(EQUIV_RENAME)) $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v && \
+  sed -e "s|@TOP@|$(TOP)|" \
+      -e "s|@LIBERTY@|$(call quoted,$(SYNTH_LIBS))|" \
+      -e "s|@CLOCKS@|$(call quoted,$(EQUIV_CLOCKS))|" \
+      -e "s|@IGNORED@|$(call quoted,$(EQUIV_IGNORED))|" \
+      -e "s|@RESET@|$(subst :,: ,$(subst $(space),$(comma)$(space),$(strip $(EQUIV_RESET))))|" \
+      -e "s|@CYCLES@|$(EQUIV_RESET_CYCLES)|" \
+      -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+      -e "s|@WALL@|$(EQUIV_WALL_S)|" \
+      tools/equiv_netlists_job.yaml > $(EQUIV_DIR)/job.yaml && \
+  cd $$(realpath $(EQUIV_DIR)) && \
+  { $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; }; \
+  grep -h 'Verdict' eqcheck.out | sed 's/^.*\] //'; \
+  echo "equiv-netlists: $(EQUIV_NETLIST) against $(EQUIV_GOLDEN) exit $$status"; \
+  test $$status -eq 0
+
+.PHONY: equiv-netlists
+equiv-netlists:
+	$(call hashed,$(EQUIV_DIR)/inputs.sha256, \
+	  $(EQUIV_NETLIST) $(EQUIV_GOLDEN) tools/equiv_netlists_job.yaml tools/drop_ports.py, \
+	  $(EQUIV_WORDS) golden=$(EQUIV_GOLDEN), $(EQUIV_DIR)/eqcheck.out, \
+	  $(EQUIV_NETLIST_STEPS))
+
 # SIMULATION
 # SIM_FILES lists the sources in order (RTL, models and bench, or a netlist
 # with CELL_MODELS). Each run gets a folder named by top, seed and plusargs.
