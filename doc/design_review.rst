@@ -350,3 +350,51 @@ grade section in :doc:`plan` gives it as fixed.
        share and hold buffers by class. It met timing at 1.5% SLVT
        (sign-off +58.6 ps at SS), so the Vt plan moves SLVT off the
        input ports' cones and short paths instead of adding it.
+
+Metal-only ECO of the 7200 grade
+--------------------------------
+
+The plan's section for release 1.3 (``home_agent_7200_eco``, the ID
+version and the CONTROL register made of the grade's spare cells) was
+reviewed from the requirements, the plan and release 1.2's run record.
+The plan's section in :doc:`plan` gives it as fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The ECO starts from release 1.2's database as make rebuilds it,
+       and ``[frozen]`` compares the result with that rebuild. A changed
+       tool version or thread count that moves one spare group by a site,
+       or puts the spare flop at another chain position, still shows no
+       change of ``base_layers``, and the 1.3 metal would land on wafers
+       whose cells are elsewhere.
+     - high
+     - Release 1.2's base is fingerprinted in the repository
+       (``eco/base_7200.fingerprint``, written by
+       ``scripts/base_fingerprint.py``: the sorted instances with
+       masters, places and orientations, and the GDS's layers below V0
+       with the placements of every cell that holds them). The ECO stage
+       checks the rebuilt start against it before any change and stops
+       on a difference.
+     - ``make e7200-fingerprint-test``: the stage run on a start with
+       ``u_cfg_regs.reads[0]`` moved by one site stops with "instances
+       differ" before any edit. Every ECO run of run 14 passed the
+       check; the clean-checkout ``make signoff`` of run 14 rebuilt the
+       start and passed it.
+   * - 25
+     - The new level has no synthesized netlist or placed database of
+       its own, so CI's early run of it cannot run, and a check that
+       cannot run fails.
+     - low
+     - CI synthesizes the patched copy, places it with the grade's
+       settings for the early run, and runs the equivalence checker on
+       that netlist.
+     - CI's steps ``e7200-bench``, ``e7200-wrap``, ``e7200-equiv`` and
+       ``e7200-early`` (run 14).

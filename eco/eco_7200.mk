@@ -96,13 +96,16 @@ e7200-timing:
 	test $$status -eq 0 || echo "e7200-timing: negative slack or a failed run, see $(PNR_LOGS)/9_eco_timing_*.log"; \
 	exit $$status
 
-# The spare flop that holds FREEZE takes the RTL register's name in the
-# checker's copy of the netlist, so that the two are paired by name.
-e7200-equiv-final: e7200-final
+# The ECO's netlist is proved equal to the patched sources in two steps:
+# the patched copy's synthesis against the sources (e7200-equiv), then the
+# ECO's netlist against that synthesis. The spare flop that holds FREEZE
+# takes the RTL register's name in the checker's copy, so that the two are
+# paired by name.
+e7200-equiv-final: e7200-final e7200-equiv
 	@freeze=$$(awk -F, '$$5 == "freeze" && $$2 ~ /^SDFH/ {print $$1}' $(E7200_PNR_DIR)/9_eco_spares.csv); \
 	test -n "$$freeze" || { echo "e7200-equiv-final: no FREEZE flop in 9_eco_spares.csv"; exit 1; }; \
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(E7200_PNR_DIR)/final.v EQUIV_NAME=e7200_final \
-	  EQUIV_RENAME=$$freeze:u_cfg_regs.control_freeze EQUIV_STAGES=$(G7200_SYNTH_DIR)/stages $(E7200_VARS)
+	$(MAKE) --no-print-directory equiv-netlists EQUIV_NETLIST=$(E7200_PNR_DIR)/final.v EQUIV_NAME=e7200_final \
+	  EQUIV_GOLDEN=$(E7200_SYNTH_DIR)/$(TOP).v EQUIV_RENAME=$$freeze:u_cfg_regs.control_freeze $(E7200_VARS)
 
 # The project's own checks on the ECO's layout.
 e7200-checks:

@@ -420,6 +420,66 @@ $inverter setDoNotTouch 0
 hook $inverter A $freeze_n
 hook $inverter Y $freeze
 
+# LONG NETS OF FREEZE
+# FREEZE and its inverse reach gates across the die, farther than a spare
+# gate or the flop can drive with a sharp edge. Spare buffers repeat them:
+# each far group of ECO gates moves onto a buffer next to it, fed from the
+# driver through buffers a reach apart. The scan chain stays on the flop.
+set repeat_reach [expr {45 * $dbu}]
+proc repeat_net {net role} {
+  global repeat_reach
+  set root [center [[$net getFirstOutput] getInst]]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match spare_* [[$iterm getInst] getName]]} continue
+    if {[distance [center [$iterm getInst]] $root] > $repeat_reach} {
+      lappend far $iterm
+    }
+  }
+  set step 0
+  while {[llength $far] > 0} {
+    set far [lsort -command [list closer_to $root] $far]
+    set target [center [[lindex $far 0] getInst]]
+    set here $root
+    set feed $net
+    while {1} {
+      set gap [distance $target $here]
+      if {$gap > 2 * $repeat_reach} {
+        set fraction [expr {double($repeat_reach) / $gap}]
+        set point [list [expr {round([lindex $here 0] + ([lindex $target 0] - [lindex $here 0]) * $fraction)}] \
+                        [expr {round([lindex $here 1] + ([lindex $target 1] - [lindex $here 1]) * $fraction)}]]
+      } else {
+        set point $target
+      }
+      incr step
+      set buffer [take_spare BUFx2 $point ${role}_repeat$step]
+      $buffer setDoNotTouch 0
+      set out [add_net ${role}_repeat$step]
+      hook $buffer A $feed
+      hook $buffer Y $out
+      set here [center $buffer]
+      set feed $out
+      if {$point eq $target} break
+    }
+    set rest {}
+    foreach iterm $far {
+      if {[distance [center [$iterm getInst]] $here] <= $repeat_reach} {
+        $iterm disconnect
+        $iterm connect $feed
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set far $rest
+  }
+  puts "ECO: $step repeaters carry $role"
+}
+proc closer_to {point a b} {
+  return [expr {[distance [center [$a getInst]] $point] - [distance [center [$b getInst]] $point]}]
+}
+repeat_net $freeze freeze_true
+repeat_net $freeze_n freeze_n
+
 # The edit uses no new cell.
 if {[llength [$block getInsts]] != $start_count} {
   stage_fail "the cell count changed from $start_count to [llength [$block getInsts]]"
