@@ -80,6 +80,7 @@ DRC_OUT      ?= $(SIGNOFF_OUT)-drc-seed
 DRC_RECORDED ?= $(SIGNOFF_OUT)-eco/drc
 DRC_DEF      ?= $(ECO_PNR_DIR)/final.def
 DRC_CSV      ?= runs/drc_windows.csv
+DRC_EXTRA    ?=
 
 .PHONY: bump-offset-ir drc-draws drc-seeds
 bump-offset-ir: eco-final
@@ -99,5 +100,5 @@ drc-seeds:
 	tail -qn1 $(addprefix $(DRC_OUT),$(addsuffix .log,$(DRC_SEEDS))); \
 	$(PYTHON) scripts/drc_windows.py $(DRC_RECORDED) $(addprefix $(DRC_OUT),$(DRC_SEEDS)) \
 	  --csv $(DRC_CSV) --def $(DRC_DEF) \
-	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef || status=1; \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(DRC_EXTRA) || status=1; \
 	exit $$status

@@ -11,7 +11,6 @@ E7200_PATCHES    = eco/rtl_7200.patch eco/bench_7200.patch
 E7200_DESIGN     = $(E7200_DIR)/design.json
 E7200_RTL        = $(addprefix $(E7200_SRC)/,$(RTL_FILES))
 E7200_PLUSARGS   = +cases=$(E7200_SRC)/tests/cases +period_ns=1.111
-E7200_RUNS       =
 E7200_CONFIG     = signoff/$(TOP)_7200_eco.toml
 E7200_SIGNOFF    = $(SIGNOFF_OUT)-7200-eco
 E7200_START_DIR  = $(G7200_PNR_DIR)
@@ -35,7 +34,7 @@ e7200-src: eco-src
 	done
 	@mkdir -p $(E7200_SRC) && rsync -rc --delete $(E7200_SRC).new/ $(E7200_SRC)/ && rm -rf $(E7200_SRC).new
 	$(PYTHON) scripts/eco_design.py design.json $(E7200_SRC) --out $(E7200_DESIGN).new --period uclk=1.111 \
-	  $(addprefix --run ,$(E7200_RUNS)) $(addprefix --plusarg ,$(E7200_PLUSARGS))
+	  $(addprefix --plusarg ,$(E7200_PLUSARGS))
 	@cmp -s $(E7200_DESIGN).new $(E7200_DESIGN) && rm $(E7200_DESIGN).new || mv $(E7200_DESIGN).new $(E7200_DESIGN)
 	@echo "e7200-src: $(ECO_PATCHES) $(E7200_PATCHES) applied in $(E7200_SRC)"
 
@@ -107,7 +106,8 @@ e7200-equiv-final: e7200-final e7200-equiv
 	$(MAKE) --no-print-directory equiv-netlists EQUIV_NETLIST=$(E7200_PNR_DIR)/final.v EQUIV_NAME=e7200_final \
 	  EQUIV_GOLDEN=$(E7200_SYNTH_DIR)/$(TOP).v EQUIV_RENAME=$$freeze:u_cfg_regs.control_freeze $(E7200_VARS)
 
-# The project's own checks on the ECO's layout.
+# The project's own checks on the ECO's layout, and its scan chains
+# against release 1.2's (make g7200-checks writes those).
 e7200-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory checks CHECKS_DIR=$(E7200_DIR)/checks CHECK_NETLIST=$(E7200_PNR_DIR)/final.v \
@@ -117,6 +117,11 @@ e7200-checks:
 	$(PYTHON) scripts/grid_share.py --def $(E7200_PNR_DIR)/final.def || status=1; \
 	$(PYTHON) scripts/spare_cells.py --def $(E7200_PNR_DIR)/final.def --added $(G7200_PNR_DIR)/spares.csv \
 	  --used $(E7200_PNR_DIR)/9_eco_spares.csv --csv runs/spare_cells_7200_eco.csv || status=1; \
+	if cmp -s $(E7200_DIR)/checks/scan/chains.txt $(G7200_DIR)/checks/scan/chains.txt; then \
+	  echo "e7200-checks: the scan chains hold the same flops in the same order as release 1.2's"; \
+	else \
+	  echo "e7200-checks: FAIL, the scan chains differ from release 1.2's"; status=1; \
+	fi; \
 	exit $$status
 
 # The run writes its figures to runs/signoff.csv (--record).
@@ -186,3 +191,15 @@ e7200-paths:
 	  $(PNR) eco/paths_7200.tcl > $(E7200_DIR)/paths/before.log 2>&1 || { tail $(E7200_DIR)/paths/before.log; exit 1; }
 	$(PYTHON) scripts/eco_paths.py $(E7200_DIR)/paths/before.txt $(E7200_DIR)/paths/after.txt \
 	  --csv runs/eco_7200_paths.csv
+
+# DRC DRAWS OVER THE CHANGE
+# Further draws of sign-off's DRC windows on the ECO's layout, beside the
+# recorded run's, until every window that holds a changed wire has been
+# drawn (the script fails while one is not).
+E7200_DRC_SEEDS ?= 11 12 13 14
+.PHONY: e7200-drc-draws
+e7200-drc-draws: e7200-final
+	$(MAKE) --no-print-directory drc-seeds DRC_SEEDS="$(E7200_DRC_SEEDS)" DRC_CONFIG=$(E7200_CONFIG) \
+	  DRC_OUT=$(E7200_SIGNOFF)-drc-seed DRC_RECORDED=$(E7200_SIGNOFF)/drc DRC_DEF=$(E7200_PNR_DIR)/final.def \
+	  DRC_CSV=runs/drc_windows_7200_eco.csv \
+	  DRC_EXTRA="--changed-nets $(E7200_PNR_DIR)/9_eco_nets.txt --changed-csv runs/drc_changed_windows_7200_eco.csv"

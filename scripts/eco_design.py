@@ -15,8 +15,6 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--plusarg", action="append", default=[],
                         help="added to every bench run")
-    parser.add_argument("--run", action="append", default=[],
-                        help="a further bench run, whose plusargs follow the others'")
     parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
                         help="sets a clock's period and target")
     args = parser.parse_args()
@@ -36,7 +34,6 @@ def main():
     bench["files"] = [moved(path) for path in bench["files"]]
     bench["inc"] = [moved(path) for path in bench["inc"]]
     bench["data"] = [moved(path) for path in bench["data"]]
-    bench["plusargs"] = bench["plusargs"] + args.run
     if args.plusarg:
         bench["plusargs"] = [" ".join([run] + args.plusarg) for run in bench["plusargs"]]
     design["model"] = moved(design["model"])

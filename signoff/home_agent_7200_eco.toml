@@ -19,8 +19,9 @@ start = "build/g7200/pnr/final.def"     # as DEF: the sign-off reader takes no n
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 # GOALS OF THE CHANGE
-# Spare cells only. The rerouted nets are the stage's own count with room
-# for the router's reroutes of neighbours (runs/r14_eco_7200.rst).
+# Spare cells only. The stage changes the pins of 74 nets (34 of them new,
+# the rest gained or lost a load, the spare groups' tie nets among them),
+# and the router moved 4 neighbours to fit them (runs/r14_eco_7200.rst).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -35,7 +36,56 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 78
+
+# FAULTS SEEDED IN THE CHANGE
+# The mutant draw may miss the lines of the change, so each changed line is
+# broken by hand (scripts/faults_7200.py writes the patches of
+# eco/rtl_7200.patch), and the bench must catch every one.
+[[fault]]
+patch = "tests/cases/faults_7200/id_version.patch"
+build = "make e7200-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_7200/write_strobe.patch"
+build = "make e7200-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_7200/reset_term.patch"
+build = "make e7200-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_7200/hold_reads.patch"
+build = "make e7200-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_7200/hold_writebacks.patch"
+build = "make e7200-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_7200/hold_snoops.patch"
+build = "make e7200-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_7200/hold_mem_writes.patch"
+build = "make e7200-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_7200/hold_errors.patch"
+build = "make e7200-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_7200/read_back.patch"
+build = "make e7200-src"
+fails = "bench"
 
 # PLATFORM
 [platform]
