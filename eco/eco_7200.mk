@@ -139,9 +139,15 @@ e7200-bump-offset-ir: e7200-final
 	$(SIGNOFF) run signoff/$(TOP)_7200_eco_bump_offset.toml -j $(SIGNOFF_CORES) --only ir \
 	  --out $(E7200_SIGNOFF)-bump-offset
 
+# The change on the layout: changed nets and used spare cells, the rest of
+# the nets hidden (doc/layout_7200_eco.png).
 e7200-picture:
-	$(MAKE) --no-print-directory release-picture RELEASE_DEF=$(E7200_PNR_DIR)/final.def \
-	  RELEASE_PNG=doc/layout_7200_eco.png
+	@mkdir -p build/picture
+	STACK_DIR=$(STACK_DIR) FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(E7200_PNR_DIR)/final.def \
+	  PICTURE_NETS=$(E7200_PNR_DIR)/9_eco_nets.txt PICTURE_CELLS=$(E7200_PNR_DIR)/9_eco_spares.csv \
+	  PICTURE_PNG=build/picture/eco_7200.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -no_splash -exit scripts/eco_picture.tcl > build/picture/eco_7200.log 2>&1
+	magick build/picture/eco_7200.png -resize 1000x -colors 64 PNG8:doc/layout_7200_eco.png
 
 e7200-compare:
 	$(PYTHON) scripts/compare_runs.py $(G7200_SIGNOFF)/report.json $(E7200_SIGNOFF)/report.json \
