@@ -492,3 +492,54 @@ chain like any other flop's, so a change that uses one keeps its place
 in the chain and must keep SE and SI. ``runs/spare_cells_7200.csv``
 gives each group's place in the routed layout (lower-left cell corner
 and spread, in µm), written by ``scripts/spare_cells.py``.
+
+Release 1.3
+-----------
+
+``home_agent_7200_eco`` is release 1.2's grade with two register
+changes, made as a metal-only ECO of its routed layout from the spare
+cells (run 14, ``runs/r14_eco_7200.rst``). Its cells, places, clock
+tree, pins, pin order, outline and base layers are release 1.2's
+(sign-off's ``frozen`` check), so every figure of the grade above holds
+but those named here. ``make views`` writes its views into
+``build/views-7200-eco/`` with the same files and names.
+
+The register map changes:
+
+=======  =========================  ==========  =====================================
+release  level                      ID          CONTROL (index 0x03)
+=======  =========================  ==========  =====================================
+1.0      ``home_agent``             0x48410130  none, a CfgRd returns 0
+1.1      ``home_agent_eco``         0x48410130  none, a CfgRd returns 0
+1.2      ``home_agent_7200``        0x48410130  none, a CfgRd returns 0
+1.3      ``home_agent_7200_eco``    0x48410230  RW, reset 0, bit 0 FREEZE
+=======  =========================  ==========  =====================================
+
+Software tells the releases apart by ID bits 15:8. The FREEZE edges and
+what a reset in mid-freeze does are in ``doc/interface.rst``. The 800
+MHz block has no spare cells and stays at release 1.1.
+
+The change uses 35 spare cells in 8 groups, and the other 647 stay on
+their tie nets (``runs/spare_cells_7200_eco.csv``, column ``used``):
+
+=============  ================  ==============================================
+group          at (µm)           cells used, for
+=============  ================  ==============================================
+``spare_0_5``  11.7, 96.1        the scan flop (FREEZE), AOI21 (next state),
+                                 OAI21 (ID bit 9), 2 NAND2, 2 NOR2, 2 INV
+                                 (counter events)
+``spare_0_6``  11.7, 113.1       2 NAND2, 2 NOR2 (write strobe, next state)
+``spare_0_4``  11.7, 78.8        NAND2, NOR2, INV, OAI21 (read-back), NAND2,
+                                 INV (counter events)
+``spare_1_5``  30.8, 96.1        NOR2 (write strobe), INV (FREEZE's true
+                                 value), 2 NAND2, NOR2, INV (counter events)
+``spare_1_4``  30.8, 78.8        2 NAND2, INV (counter events)
+``spare_0_3``  11.7, 61.8        NAND2, INV (ID bit 8)
+``spare_3_5``  69.1, 96.1        NOR2 (snoop counter), BUF (repeater)
+``spare_7_5``  145.7, 96.1       NOR2, INV (snoop error count), BUF (repeater)
+=============  ================  ==============================================
+
+The FREEZE flop keeps its place in its chain (chain 13, flop 166), so
+the chains hold the same 13,631 flops in the same order as release
+1.2's. The 54 groups not named above are untouched. A later change can
+still use every cell of them and the unused cells of the 8.

@@ -817,6 +817,31 @@ cycle, set the worst paths, and the release layout signs off with
 +47.4 ps, 3.5% SLVT (20 cells in the input ports' cones), 75.11 mW and
 a drop of 2.31% at the nominal bump offset.
 
+Metal-only ECO of the 7200 grade
+--------------------------------
+
+Release 1.3 (``home_agent_7200_eco``) gives the grade an ID of version 2
+and the CONTROL register, whose FREEZE bit holds the five event counters
+(``doc/interface.rst``). The base layers of release 1.2 are fixed, so
+the change is made of its spare cells and routed in metal and vias
+alone. The sources are release 1.1's with a further RTL and bench patch
+in ``eco/``, applied to a copy. The layout stage
+(``eco/layout_7200.tcl``) edits release 1.2's routed database as make
+rebuilds it, after checking the start against release 1.2's fingerprint
+(``eco/base_7200.fingerprint``), and finds every net of the change by
+its function. FREEZE is a spare scan flop on an ungated uclk leaf,
+which keeps its place in its chain, with its write mux and synchronous
+reset made of spare gates from the synchronized uclk reset. The events
+are held at their entry into the counters, at a register-side input
+where one idles them, so the paths from the ready inputs keep their
+slack. A path that fails is mended with other spare groups, spare
+buffers and wiring only.
+
+As built (run 14), the change takes 35 spare cells in 8 groups and
+reroutes 78 nets, and the grade's timing holds: +46.2 ps of setup at
+SS and +9.9 ps of hold at FF in sign-off, against +47.4 ps and +9.3 ps
+for release 1.2.
+
 Measured figures
 ----------------
 

@@ -149,9 +149,7 @@ e7200-picture:
 	  $(OPENROAD) -gui -no_init -no_splash -exit scripts/eco_picture.tcl > build/picture/eco_7200.log 2>&1
 	magick build/picture/eco_7200.png -resize 1000x -colors 64 PNG8:doc/layout_7200_eco.png
 
-e7200-compare:
-	$(PYTHON) scripts/compare_runs.py $(G7200_SIGNOFF)/report.json $(E7200_SIGNOFF)/report.json \
-	  --names "release 1.2, home_agent_7200" "release 1.3, home_agent_7200_eco" --out runs/eco_7200_comparison.rst
+e7200-compare: g7200-compare
 
 # The start check seen to fail: the ECO stage on a start with one cell
 # moved by one site must stop at the fingerprint, before any change.

@@ -109,4 +109,6 @@ g7200-picture:
 
 g7200-compare:
 	$(PYTHON) scripts/compare_runs.py $(SIGNOFF_OUT)-eco/report.json $(G7200_SIGNOFF)/report.json \
-	  --names "release 1.1, 800 MHz" "home_agent_7200, 900 MHz" --out runs/grade_comparison.rst
+	  $(SIGNOFF_OUT)-7200-eco/report.json \
+	  --names "release 1.1, 800 MHz" "release 1.2, 900 MHz" "release 1.3, 900 MHz" \
+	  --out runs/grade_comparison.rst

@@ -7,41 +7,44 @@ corner (FF). Overflow is the number of gcell edges over the adjusted
 capacity at global route. Area is the cell area, or utilization of the
 core where noted.
 
-===  ============================  ========  ============  =========  ===  =========  ==========  ===  ==============
-run  what                          commit    stage         WNS        TNS  hold       overflow    DRC  area
-===  ============================  ========  ============  =========  ===  =========  ==========  ===  ==============
-01   trial synthesis, 48/64/80     ea2705e   synthesis     -168 ps*   n/a  n/a        n/a         n/a  8,253 µm² (48)
-02   first placement, 64 entries   partial   global route  +95.1 ps   0    not run    44, 1 each  n/a  52.4% util.
-03   placement, 48 entries         cf52675   global route  +65.7 ps   0    not run    19, 1 each  n/a  52.7% util.
-04   mutants and coverage          7ce48a1   bench         n/a        n/a  n/a        n/a         n/a  n/a
-05   first routed pass, stale      partial   sign-off      +145 ps    0    -5.8 ps**  0           0    65% util.
-06   routed, 48 entries            16cf022   sign-off      +58.8 ps   0    +12.2 ps   1, 1 each   0    60.4% util.
-07   recorded sign-off, run 06     4671564   SIGNOFF PASS  +58.8 ps   0    +12.2 ps   1, 1 each   0    60.4% util.
-07b  make signoff, clean checkout  4671564   SIGNOFF PASS  +58.8 ps   0    +12.2 ps   1, 1 each   0    60.4% util.
-08a  review fixes, layout 1        06c04d9   sign-off      +53.8 ps   0    +9.7 ps    1 marker    0    11,618 µm²
-08b  port nets held                046b99d   SIGNOFF PASS  +96.4 ps   0    +3.7 ps    0           0    11,700 µm²
-08c  clocks propagated after CTS   bf33638   SIGNOFF PASS  +52.5 ps   0    +10.5 ps   0           0    10,822 µm²
-08d  make signoff, clean checkout  bf33638   SIGNOFF PASS  +52.5 ps   0    +10.5 ps   0           0    10,822 µm²
-09a  closure trials t1-t8, s20     partial   routed, flow  +7-+107    0    +1-+13     0           0    n/a
-09b  restitched chains, first run  0f42530   sign-off      +109.8 ps  0    +10.0 ps   0           0    FAIL (equiv)
-09c  closure margins, recorded     c52a545   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
-09d  make signoff, clean checkout  7d177c8   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
-10a  release 1.0, make signoff     7e1ae45   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
-10b  release 1.0, --release run    7e1ae45   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
-11a  release 1.1 ECO, recorded     b2bd7c6   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
-11b  make signoff, 1.0 and ECO     a676415   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
-11c  release 1.1, --release run    a676415   SIGNOFF PASS  +109.8 ps  0    +10.0 ps   0           0    10,538 µm²
-12a  DRC draws, seeds 11 to 14     b2bd7c6   drc only      n/a        n/a  n/a        n/a         0    n/a
-12b  drop at bump offsets          c49a2a5   ir only       n/a        n/a  n/a        n/a         n/a  n/a
-13a  grade 7200, first trial t1    616b1c0   sign-off      +58.6 ps   0    +12.6 ps   0           0    FAIL (frozen)
-13b  grade 7200, trials t2 to t9   partial   routed, flow  +4-+55     0    +11-+14    0           n/a  n/a
-13c  grade 7200, t7 recorded       3a62094   SIGNOFF PASS  +39.4 ps   0    +6.4 ps    0           0    10,679 µm²
-13d  grade 7200, t9 recorded       934884b   SIGNOFF PASS  +47.4 ps   0    +9.3 ps    0           0    10,701 µm²
-13e  make signoff, three levels    934884b   SIGNOFF PASS  +47.4 ps   0    +9.3 ps    0           0    10,701 µm²
-13f  grade 7200, --release run     934884b   SIGNOFF PASS  +47.4 ps   0    +9.3 ps    0           0    10,701 µm²
-13g  grade 7200, DRC draws         934884b   drc only      n/a        n/a  n/a        n/a         0    n/a
-13h  grade 7200, bump offset       934884b   ir only       n/a        n/a  n/a        n/a         n/a  n/a
-===  ============================  ========  ============  =========  ===  =========  ==========  ===  ==============
+===  ============================  ========  ============  =========  ======  =========  ==========  ===  ==============
+run  what                          commit    stage         WNS        TNS     hold       overflow    DRC  area
+===  ============================  ========  ============  =========  ======  =========  ==========  ===  ==============
+01   trial synthesis, 48/64/80     ea2705e   synthesis     -168 ps*   n/a     n/a        n/a         n/a  8,253 µm² (48)
+02   first placement, 64 entries   partial   global route  +95.1 ps   0       not run    44, 1 each  n/a  52.4% util.
+03   placement, 48 entries         cf52675   global route  +65.7 ps   0       not run    19, 1 each  n/a  52.7% util.
+04   mutants and coverage          7ce48a1   bench         n/a        n/a     n/a        n/a         n/a  n/a
+05   first routed pass, stale      partial   sign-off      +145 ps    0       -5.8 ps**  0           0    65% util.
+06   routed, 48 entries            16cf022   sign-off      +58.8 ps   0       +12.2 ps   1, 1 each   0    60.4% util.
+07   recorded sign-off, run 06     4671564   SIGNOFF PASS  +58.8 ps   0       +12.2 ps   1, 1 each   0    60.4% util.
+07b  make signoff, clean checkout  4671564   SIGNOFF PASS  +58.8 ps   0       +12.2 ps   1, 1 each   0    60.4% util.
+08a  review fixes, layout 1        06c04d9   sign-off      +53.8 ps   0       +9.7 ps    1 marker    0    11,618 µm²
+08b  port nets held                046b99d   SIGNOFF PASS  +96.4 ps   0       +3.7 ps    0           0    11,700 µm²
+08c  clocks propagated after CTS   bf33638   SIGNOFF PASS  +52.5 ps   0       +10.5 ps   0           0    10,822 µm²
+08d  make signoff, clean checkout  bf33638   SIGNOFF PASS  +52.5 ps   0       +10.5 ps   0           0    10,822 µm²
+09a  closure trials t1-t8, s20     partial   routed, flow  +7-+107    0       +1-+13     0           0    n/a
+09b  restitched chains, first run  0f42530   sign-off      +109.8 ps  0       +10.0 ps   0           0    FAIL (equiv)
+09c  closure margins, recorded     c52a545   SIGNOFF PASS  +109.8 ps  0       +10.0 ps   0           0    10,538 µm²
+09d  make signoff, clean checkout  7d177c8   SIGNOFF PASS  +109.8 ps  0       +10.0 ps   0           0    10,538 µm²
+10a  release 1.0, make signoff     7e1ae45   SIGNOFF PASS  +109.8 ps  0       +10.0 ps   0           0    10,538 µm²
+10b  release 1.0, --release run    7e1ae45   SIGNOFF PASS  +109.8 ps  0       +10.0 ps   0           0    10,538 µm²
+11a  release 1.1 ECO, recorded     b2bd7c6   SIGNOFF PASS  +109.8 ps  0       +10.0 ps   0           0    10,538 µm²
+11b  make signoff, 1.0 and ECO     a676415   SIGNOFF PASS  +109.8 ps  0       +10.0 ps   0           0    10,538 µm²
+11c  release 1.1, --release run    a676415   SIGNOFF PASS  +109.8 ps  0       +10.0 ps   0           0    10,538 µm²
+12a  DRC draws, seeds 11 to 14     b2bd7c6   drc only      n/a        n/a     n/a        n/a         0    n/a
+12b  drop at bump offsets          c49a2a5   ir only       n/a        n/a     n/a        n/a         n/a  n/a
+13a  grade 7200, first trial t1    616b1c0   sign-off      +58.6 ps   0       +12.6 ps   0           0    FAIL (frozen)
+13b  grade 7200, trials t2 to t9   partial   routed, flow  +4-+55     0       +11-+14    0           n/a  n/a
+13c  grade 7200, t7 recorded       3a62094   SIGNOFF PASS  +39.4 ps   0       +6.4 ps    0           0    10,679 µm²
+13d  grade 7200, t9 recorded       934884b   SIGNOFF PASS  +47.4 ps   0       +9.3 ps    0           0    10,701 µm²
+13e  make signoff, three levels    934884b   SIGNOFF PASS  +47.4 ps   0       +9.3 ps    0           0    10,701 µm²
+13f  grade 7200, --release run     934884b   SIGNOFF PASS  +47.4 ps   0       +9.3 ps    0           0    10,701 µm²
+13g  grade 7200, DRC draws         934884b   drc only      n/a        n/a     n/a        n/a         0    n/a
+13h  grade 7200, bump offset       934884b   ir only       n/a        n/a     n/a        n/a         n/a  n/a
+14a  release 1.3 ECO, trial t1     partial   ECO stage     -64.1 ps   -224.5  +14.0 ps   0           0    n/a
+14b  ECO trials t2, t3             partial   sign-off      +34.8 ps   0       +14.0 ps   0           0    FAIL (equiv)
+14c  ECO t4, recorded              213d4d9   sign-off      +46.2 ps   0       +9.9 ps    0           0    10,701 µm²
+===  ============================  ========  ============  =========  ======  =========  ==========  ===  ==============
 
 \* synthesis's own estimate before placement and repair, not a placed
 figure. \*\* sign-off's figure; the flow's own extraction read +15.5 ps.
@@ -55,7 +58,9 @@ configuration (``home_agent_eco``); runs 12a and 12b ran single checks
 of the sign-off command on that layout. Runs 13 are the 900 MHz grade
 (``home_agent_7200``) at uclk 1.111 ns, whose WNS is at that period;
 13b gives the range of the flow's own figures over its trial layouts,
-none of them signed off.
+none of them signed off. Runs 14 are release 1.3, the metal-only ECO
+of the grade (``home_agent_7200_eco``); 14a gives the ECO stage's own
+figures, 14b sign-off's for t2 (t3 failed ``electrical`` instead).
 
 Records: r01_trial_synthesis.rst, r02_first_placement.rst,
 r03_placement_48_entries.rst, r04_mutants_and_coverage.rst,
@@ -64,4 +69,7 @@ r07_signoff_pass.rst, r08_second_review.rst, r09_closure_margins.rst
 (with ``round_trips.csv``), r10_release_1_0.rst,
 r11_release_1_1_eco.rst, r12_handoff_corrections.rst (with
 ``drc_windows.csv``), r13_grade_7200.rst (with ``spare_cells_7200.csv``,
-``drc_windows_7200.csv`` and ``grade_comparison.rst``).
+``drc_windows_7200.csv`` and ``grade_comparison.rst``),
+r14_eco_7200.rst (with ``spare_cells_7200_eco.csv``,
+``eco_7200_paths.csv``, ``drc_windows_7200_eco.csv`` and
+``drc_changed_windows_7200_eco.csv``).
