@@ -445,9 +445,11 @@ What differs:
   times hold 4 to 6 ps worse flat than with the block alone must add
   delay ahead of those inputs.
 - The views' port arcs agree with the block within 2 ps at every port
-  but one: ``fab_wdat_valid``'s setup arc is 2.74 ps optimistic at FF
-  (2.50 ps in shift mode), and ``make views`` fails its comparison there.
-  The chip should keep 3 ps back on that input until the cause is found.
+  (largest optimism +0.01 ps). Views written before run 14 were 2.74 ps
+  optimistic at ``fab_wdat_valid`` (setup, FF), because the timing model
+  writer drops paths through a full adder's CON to SN arc from setup
+  arcs; ``flow/views.tcl`` now raises the setup tables by what those
+  paths take, so views of release 1.2 must be written again with it.
 - Power is 75.08 mW on the workload at 900 MHz (55.95 mW of it in the
   eight register files, with the specification's 2 mW a macro added in
   the drop). The grid is wider to carry it at the same bumps: M5 straps

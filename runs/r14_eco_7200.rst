@@ -250,3 +250,54 @@ Checks that ran
 - The early run of the patched synthesis, placed with the grade's
   settings (``make e7200-early``, in CI): lock, placement, exceptions,
   constrained and sdc pass.
+
+The views' optimism at fab_wdat_valid
+--------------------------------------
+
+Release 1.2's views failed their comparison at one port, ``fab_wdat_valid``:
+the setup arc at FF was 2.74 ps optimistic (2.50 ps in shift mode, 1.49
+ps at TT). Read step by step at FF in func mode, with no driving cell:
+
+- The view's arc (``home_agent_func_FF.lib``, ``setup_rising``) at zero
+  port and clock transition reads 168.90 ps rising and 172.73 ps
+  falling, so 938.27 ps of slack at 1,111 ps.
+- The block's worst path falls from the port through its buffer, an
+  AND2 and a row of full adders to ``u_fab_ingress.ready_wdat_q`` and
+  arrives at 301.53 ps. In full adder ``_082061_`` it goes from CI to
+  CON and then by the cell's arc from CON to SN (+12.95 ps). The clock
+  arrives at 134.93 ps and the setup time is 8.87 ps, so the block
+  needs 175.47 ps: slack 935.53 ps.
+- The block's third path is the same but goes from CI to SN directly in
+  that adder and arrives at 298.79 ps: slack 938.27 ps, the view's
+  figure. With the CON to SN arcs of the 62 full adders cut in the
+  block's session, the block reads 938.27 and 942.10 ps, the view's
+  values, at FF, moves by the view's 1.49 ps at TT, and shows the same
+  at ``mc_cmd_ready`` (+1.04 ps at TT, +1.46 ps rising at SS, hidden
+  behind its falling edge).
+
+So the timing model writer leaves every path through an arc from one
+output of a cell to another out of its setup arcs, and keeps it in its
+hold arcs. Input transition, clock latency, endpoint, port buffer,
+derate and corner were each compared and agree. Release 1.1 has no
+worst port path through such an arc. The layout is not at fault, so the
+fix is in ``flow/views.tcl`` (commit ``d700952``): each session cuts
+those arcs for a moment, measures each input's worst slack to a
+register, rise and fall apart, and raises that pin's setup tables by
+the slack gained. Run on copies of the scripts against the grade's
+layout, the comparison then passes with the largest optimism at +0.01
+ps:
+
+==============  =========  ========
+session         before     after
+==============  =========  ========
+func FF         +2.74 ps   +0.00 ps
+func TT         +1.49 ps   +0.00 ps
+shift FF        +2.50 ps   -0.24 ps
+==============  =========  ========
+
+No other port got worse, and on release 1.1's layout nothing is raised
+and the views come out byte for byte the same. The fix holds one
+constant shift per port and edge, measured at zero transitions; at 20
+to 80 ps of port transition this port is still 0.38 ps optimistic, like
+the other ports (0.15 to 0.45 ps), and no output path crosses such an
+arc in any session, so that case is untested.
