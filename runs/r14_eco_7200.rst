@@ -251,6 +251,50 @@ Checks that ran
   settings (``make e7200-early``, in CI): lock, placement, exceptions,
   constrained and sdc pass.
 
+Release runs
+------------
+
+Release 1.3 is built from commit ``213d4d9``. In a clean clone of it,
+with ``build`` a link to an empty folder, ``make signoff`` rebuilt every
+level and ran each sign-off run and own check:
+
+============================  ====================================================  ===========================
+part                          result                                                note
+============================  ====================================================  ===========================
+release 1.0 sign-off          FAIL, mutants: ``make exited with 2`` in the bench    the disk filled while a run
+                              build (``Vbench__pch.h.fast.gch``)                    elsewhere copied the
+                                                                                    project for its faults
+release 1.0 own checks        pass
+release 1.1 sign-off          killed for memory                                     five other runs shared the
+                                                                                    machine
+release 1.2 flow and checks   routed DEF byte for byte equal to the working one;
+                              equivalence, own checks, bump offset drop pass
+release 1.2 sign-off          killed for memory                                     as above
+release 1.3 stage             start equal to the fingerprint; DEF byte for byte
+                              equal to the working one; both modes' timing pass
+release 1.3 sign-off          ``SIGNOFF PASS home_agent_7200_eco: 30 passed``,
+                              recorded (``--record``)
+release 1.3 own checks        equivalence in two steps, scan chains equal to
+                              1.2's, four-state, SLVT, port registers, feed-
+                              through, grid, spare cells, bump offset drop: pass
+============================  ====================================================  ===========================
+
+The runs that did not finish were run again in the same clone, with
+nothing else heavy on the machine: ``signoff run signoff/home_agent.toml``
+gave ``SIGNOFF PASS home_agent: 29 passed``, ``make eco-signoff`` gave
+``SIGNOFF PASS home_agent_eco: 30 passed`` with its equivalence and
+checks, and ``signoff run signoff/home_agent_7200.toml`` gave ``SIGNOFF
+PASS home_agent_7200: 30 passed``, each with its record check passing.
+``signoff run signoff/home_agent_7200_eco.toml --release`` gave ``SIGNOFF
+PASS home_agent_7200_eco: 31 passed`` on the same layout in the working
+checkout (run 14g). ``make views`` there wrote, read back and compared
+the views of release 1.3 (``port_arcs: PASS, largest difference -0.94
+ps``) and of release 1.2 with the views fix (``-0.93 ps``); release 1.1's
+set, whose sign-off report the working build had lost, was written again
+from the clean clone's report and passes as before (``-11.13 ps``, shift
+pessimism). CI passed on a clean clone of ``e7bd3d3`` with an empty HOME
+(``ci: 14 passed, 0 failed``, 1,693 s beside these runs).
+
 The views' optimism at fab_wdat_valid
 --------------------------------------
 

@@ -42,8 +42,13 @@ run  what                          commit    stage         WNS        TNS     ho
 13g  grade 7200, DRC draws         934884b   drc only      n/a        n/a     n/a        n/a         0    n/a
 13h  grade 7200, bump offset       934884b   ir only       n/a        n/a     n/a        n/a         n/a  n/a
 14a  release 1.3 ECO, trial t1     partial   ECO stage     -64.1 ps   -224.5  +14.0 ps   0           0    n/a
-14b  ECO trials t2, t3             partial   sign-off      +34.8 ps   0       +14.0 ps   0           0    FAIL (equiv)
-14c  ECO t4, recorded              213d4d9   sign-off      +46.2 ps   0       +9.9 ps    0           0    10,701 µm²
+14b  ECO trial t2                  partial   ECO stage     +34.8 ps   0       +14.0 ps   0           0    FAIL (equiv)
+14c  ECO trial t3                  partial   sign-off      n/a        n/a     n/a        0           0    FAIL (slew)
+14d  ECO t4, recorded              partial   sign-off      +46.2 ps   0       +9.9 ps    0           0    FAIL (faults)
+14e  ECO t4, faults alone          partial   faults only   n/a        n/a     n/a        n/a         n/a  9 of 9 caught
+14f  make signoff, four levels     213d4d9   SIGNOFF PASS  +46.2 ps   0       +9.9 ps    0           0    10,701 µm²
+14g  release 1.3, --release run    213d4d9   SIGNOFF PASS  +46.2 ps   0       +9.9 ps    0           0    10,701 µm²
+14h  release 1.3, DRC draws        213d4d9   drc only      n/a        n/a     n/a        n/a         0    n/a
 ===  ============================  ========  ============  =========  ======  =========  ==========  ===  ==============
 
 \* synthesis's own estimate before placement and repair, not a placed
@@ -59,8 +64,13 @@ of the sign-off command on that layout. Runs 13 are the 900 MHz grade
 (``home_agent_7200``) at uclk 1.111 ns, whose WNS is at that period;
 13b gives the range of the flow's own figures over its trial layouts,
 none of them signed off. Runs 14 are release 1.3, the metal-only ECO
-of the grade (``home_agent_7200_eco``); 14a gives the ECO stage's own
-figures, 14b sign-off's for t2 (t3 failed ``electrical`` instead).
+of the grade (``home_agent_7200_eco``). 14a and 14b give the ECO stage's
+own figures (t2 then failed sign-off's equivalence), 14c sign-off's
+electrical failure on a slow edge, 14d a recorded run whose seeded
+faults could not be planted because the disk was full (rerun alone as
+14e). 14f is the clean checkout's ``make signoff``, in which release
+1.0's run failed for the disk and 1.1's and 1.2's were killed for
+memory; each was run again in that checkout and passed.
 
 Records: r01_trial_synthesis.rst, r02_first_placement.rst,
 r03_placement_48_entries.rst, r04_mutants_and_coverage.rst,
