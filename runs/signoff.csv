@@ -37,6 +37,25 @@ home_agent_7200,setup_slack_ns,0.047439
 home_agent_7200,synth_cells,58170
 home_agent_7200,timed_endpoints,57886
 home_agent_7200,wire_length_um,709607
+home_agent_7200_eco,bench_cycles,4998
+home_agent_7200_eco,bench_lines_per_cycle,0.5
+home_agent_7200_eco,bench_mean_holding_cycles,155.936
+home_agent_7200_eco,bench_reads_only_lines_per_cycle,0.27
+home_agent_7200_eco,bench_reads_wbotoi_lines_per_cycle,0.4376
+home_agent_7200_eco,bench_requests_per_cycle,0.2843
+home_agent_7200_eco,cell_area_um2,10701.1
+home_agent_7200_eco,core_area_um2,22890.5
+home_agent_7200_eco,die_area_um2,24252.6
+home_agent_7200_eco,excepted_endpoints,8
+home_agent_7200_eco,exceptions,5
+home_agent_7200_eco,hold_slack_ns,0.009901
+home_agent_7200_eco,max_delays_ns,2.111
+home_agent_7200_eco,period_ns,1.111
+home_agent_7200_eco,power_mw,75.1117
+home_agent_7200_eco,setup_slack_ns,0.046162
+home_agent_7200_eco,synth_cells,57899
+home_agent_7200_eco,timed_endpoints,57888
+home_agent_7200_eco,wire_length_um,710913
 home_agent_eco,bench_cycles,4992
 home_agent_eco,bench_lines_per_cycle,0.5
 home_agent_eco,bench_mean_holding_cycles,154.814
