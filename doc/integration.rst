@@ -541,6 +541,13 @@ group          at (µm)           cells used, for
 ``spare_7_5``  145.7, 96.1       NOR2, INV (snoop error count), BUF (repeater)
 =============  ================  ==============================================
 
+Timing, power and the drop are those of release 1.2 within a fraction
+of a ps or mW: setup +46.2 ps at SS, hold +9.9 ps at FF, 75.11 mW, and
+a drop of VDD 2.31%, VSS 2.17% at the nominal bump offset and VDD
+2.55%, VSS 2.58% at the worst offset allowed
+(``signoff/home_agent_7200_eco_bump_offset.toml``). The views' port
+arcs agree with the block within 2 ps at every port.
+
 The FREEZE flop keeps its place in its chain (chain 13, flop 166), so
 the chains hold the same 13,631 flops in the same order as release
 1.2's. The 54 groups not named above are untouched. A later change can

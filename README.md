@@ -12,7 +12,9 @@ beside each memory controller.
 The block is built flat on ASAP7 with the metal stack cut to M7, at a uclk
 of 800 MHz, with 48 tracker entries and eight 128x64 register-file macros.
 A second grade, `home_agent_7200`, runs uclk at 900 MHz for the DDR5-7200
-part, with the same function in the same chip slot.
+part, with the same function in the same chip slot. Its release 1.3,
+`home_agent_7200_eco`, adds a version 2 ID and the CONTROL register by a
+metal-only change of its layout.
 
 ![Routed block](doc/layout.png)
 
@@ -27,6 +29,14 @@ The 900 MHz grade in the same slot (run 13d, `make g7200-picture`), with
 the same macro row, ring band and pins and its own placement, clock tree
 and wider M5 and M7 straps.
 
+![Release 1.3's change](doc/layout_7200_eco.png)
+
+Release 1.3's change on the grade's layout (run 14, `make
+e7200-picture`): the 78 nets that the ECO routed, with every other net
+hidden, in the die's west half from 50 µm up. The spare cells that it
+uses stand in the cluster on the west edge and at two groups along the
+96 µm row.
+
 ## Status
 
 RTL freeze is declared at commit `7ce48a1`. Later RTL changes need a
@@ -34,6 +44,41 @@ reason from a report, a review or a failing test. A second review of the
 plan changed the RTL in three places (the snoop state, the request
 promise and the slot free at RspIWb, run 08), and the outline stayed as
 frozen.
+
+**Release 1.3** is a metal-only ECO of release 1.2's 900 MHz grade, level
+`home_agent_7200_eco`: the ID reads version 2 (`0x48410230`) and CONTROL
+at index `0x03` holds FREEZE, which stops the five event counters
+(`doc/interface.rst` gives the edges and which release carries which
+register map). The sources are release 1.1's with a further RTL and
+bench patch (`eco/rtl_7200.patch`, `eco/bench_7200.patch`);
+`eco/layout_7200.tcl` checks release 1.2's rebuilt database against its
+fingerprint (`eco/base_7200.fingerprint`), finds every net of the change
+by its function, and makes the change of 35 of the grade's 682 spare
+cells in 8 groups. No cell is added, removed, resized or moved, and
+sign-off's `frozen` check finds the base layers, placement, clock tree,
+ports, pins, pin order and outline unchanged, with 78 nets rerouted
+(run 14, `runs/r14_eco_7200.rst`). The 800 MHz block has no spare cells
+and stays at release 1.1. Release 1.3 is built from commit
+`213d4d9`; later commits change documents and records only. From a clean
+checkout of it with an empty build folder, `make signoff` rebuilt
+releases 1.0, 1.1 and 1.2 and then release 1.3 on the grade's rebuilt
+database, whose start matched the fingerprint and whose result came out
+byte for byte equal to the working one, and gave `SIGNOFF PASS
+home_agent_7200_eco: 30 passed` with `--record`, the seeded faults
+included, with the two-step equivalence, every own check and the drop
+at the worst bump offset passing. Three earlier sign-off runs of that
+`make signoff` did not finish for the machine's sake, not the design's:
+release 1.0's failed its mutants check with a bench build error when the
+disk filled, and 1.1's and 1.2's were killed for memory while other
+runs shared the machine. Each was run again in the same checkout:
+`SIGNOFF PASS home_agent: 29 passed`, `make eco-signoff` with `SIGNOFF
+PASS home_agent_eco: 30 passed` and its checks, and `SIGNOFF PASS
+home_agent_7200: 30 passed`, each within its record. `signoff run
+signoff/home_agent_7200_eco.toml --release` gave `SIGNOFF PASS
+home_agent_7200_eco: 31 passed` on the same layout in the working
+checkout, and `make views` wrote, read back and compared release 1.3's
+views there (run 14). CI passed on a clean clone of `e7bd3d3` (below).
+Release 1.3 is signed off.
 
 **Release 1.2** adds the DDR5-7200 grade, `home_agent_7200`: release
 1.1's sources laid out afresh at uclk 1.111 ns (900 MHz) in the same
@@ -99,12 +144,26 @@ the register-file row; the bump array must sit within 1.25 µm across and 2.5 µ
 from 1.0; the requester's side of the Err rule is not simulated; in
 releases 1.0 and 1.1, 65 ports have as their port buffer a buffer of
 global placement's, up to 74 µm from the pin (the grade's flow takes
-those out, run 13). For the 900 MHz grade: its views' port arcs are
-2.74 ps optimistic at `fab_wdat_valid` (setup, FF), over the 2 ps bound,
-so `make views` fails its comparison there, cause not found; the block
-keeps only 4.6 to 7.0 ps of hold behind its `scan_`, `snp_` and `mc_`
-inputs at FF in its views (release 1.1: 12.8 ps); 2,592 hold buffers on
-port-input registers; no change has used the spare cells yet.
+those out, run 13). For the 900 MHz grade: the block keeps only 4.6 to
+7.0 ps of hold behind its `scan_`, `snp_` and `mc_` inputs at FF in its
+views (release 1.1: 12.8 ps); 2,592 hold buffers on port-input
+registers. For release 1.3: the counter wrap runs only from its own top
+(`make e7200-wrap`, in CI), because sign-off's bench may not reach into
+the block to preload the counters; near a FREEZE write the bench checks
+the ERRORS counts of the resolver and the snoop response input loosely
+(either result for 32 edges), since their counting edge is not fixed at
+the ports; the equivalence checker proves the routed netlist against the
+patched synthesis, itself proved against the sources, because the direct
+proof did not end in 780 s. DRC_WINDOWS_STATUS
+
+The views' 2.74 ps optimism at the grade's `fab_wdat_valid` is found and
+mended: the timing model writer drops paths through a full adder's
+output-to-output arc (CON to SN) from setup arcs but not from hold arcs,
+and `flow/views.tcl` now raises each input's setup tables by the slack
+that those paths take (run 14, `runs/r14_eco_7200.rst`). With it, `make
+views` wrote, read back and compared the grade's and release 1.3's views,
+and both comparisons pass at every port (largest difference -0.93 and
+-0.94 ps, `fab_wdat_valid` +0.00 ps at FF).
 
 Release 1.1, `home_agent` at 800 MHz:
 
@@ -154,12 +213,31 @@ run on commit `934884b`):
 | hold buffers | | 3,899, of them 2,592 on port-input registers | run 13d |
 | spare cells | about 1% of the logic cells | 62 groups, 682 cells, 62 scan flops on the chains | `make g7200-checks` |
 | DRC, LVS, routing | no violation | 0, pass, 0; DRC on 52 of 260 windows a run, 169 (65.0%) in five draws, 0 violations in each | run 13d; run 13g |
-| Liberty views against the block | within 2 ps optimistic | every port but one; `fab_wdat_valid` setup 2.74 ps optimistic at FF (listed miss) | `make views` |
+| Liberty views against the block | within 2 ps optimistic | every port: largest optimism +0.01 ps, `fab_wdat_valid` +0.00 ps at FF since the views fix of run 14 (2.74 ps optimistic before) | `make views`, run 14 |
 | bench coverage | 90% lines and branches | 99.82% lines, 99.76% branches | run 13d |
 | mutants | 85% and 70% | 93.3%, 95.0% | run 13d |
 | die area (goal) | at most 24,253 µm² | 24,252.6 µm² | run 13d |
 
-`runs/grade_comparison.rst` sets release 1.1's and the grade's sign-off
+Release 1.3, `home_agent_7200_eco` (run 14f is its recorded sign-off
+run, in the clean checkout of commit `213d4d9`):
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| function | ID version 2, CONTROL.FREEZE | bench's 12 runs pass at `+period_ns=1.111`, the directed run with the CONTROL cases; counter wrap passes from its own top | run 14f, `make e7200-wrap` |
+| seeded faults in the changed lines | each caught | 9 of 9 (ID version, write strobe, reset term, each counter's hold, read-back) | run 14f, sign-off's `faults` |
+| equivalence with the patched sources | equal | the patched synthesis equal to them, the routed netlist equal to it | `make e7200-equiv-final` |
+| metal only | 0 cells added, removed, resized | 0, 0, 0; base layers, placement, clock tree, ports, pins, pin order, outline unchanged | run 14f (`frozen`, goals) |
+| rerouted nets | at most the stage's 74 and the router's 4 | 78 | run 14f |
+| release 1.2's base | equal to its fingerprint | equal; a start with one cell moved is refused | `make e7200-fingerprint-test` |
+| uclk setup, SS | 1.111 ns | slack +46.2 ps (func), +745.6 ps (shift) | run 14f |
+| hold, SS and FF, both modes | ≥ 0 | +9.9 ps (FF), +17.7 ps (SS) | run 14f |
+| spare cells | spare cells only | 35 of 682 in 8 groups; the FREEZE flop in its chain place | `make e7200-checks` |
+| static IR drop at 75.11 mW | at most 3% per rail | VDD 2.31% (16.2 mV), VSS 2.17% (15.2 mV) at the nominal bump offset; VDD 2.55%, VSS 2.58% at the worst offset allowed | run 14f, `make e7200-bump-offset-ir` |
+| DRC, LVS, routing | no violation | 0, pass, 0 | run 14f |
+| Liberty views against the block | within 2 ps optimistic | every port; largest difference -0.94 ps, largest optimism +0.01 ps | `make views` |
+| bench coverage, mutants | 90%; 85% and 70% | 99.82%, 99.76%; 93.3%, 95.0% | run 14f |
+
+`runs/grade_comparison.rst` sets release 1.1's, 1.2's and 1.3's sign-off
 figures side by side. `runs/runs.rst` keeps every run with its figures,
 and each record says what was run and what was not.
 
@@ -181,11 +259,17 @@ It runs the bench and mutants through the sign-off command, the
 release 1.1 bench on the patched copy, synthesis and placement with the
 floorplan check, the equivalence proof of the placed netlist, the tree
 stage's checks (equivalence, feed-through and scan shift of its netlist)
-and the early sign-off run, then for the 900 MHz grade its bench at
+and the early sign-off run; then for the 900 MHz grade its bench at
 900 MHz, synthesis and placement with the floorplan check, the
-equivalence proof of its placed netlist and its early run, and ends with
-one line `ci: N passed, N failed`. It took 16 minutes (980 s) on 15
-cores beside a `make signoff` run (commit `934884b`).
+equivalence proof of its placed netlist and its early run; then for
+release 1.3 its patched bench at 900 MHz, the counter wrap from its own
+top, the patched synthesis with its equivalence proof, and that
+netlist placed with the grade's settings for its early run. It ends
+with one line `ci: N passed, N failed`. On a clean clone of commit
+`e7bd3d3` with an empty HOME it gave `ci: 14 passed, 0 failed` in 28
+minutes (1,693 s) on 15 cores, beside a `make signoff` run, a sign-off
+run with `--release` and DRC draws; the release 1.3 steps added about
+9 minutes of it.
 
 | target | what it does |
 |---|---|
@@ -194,7 +278,7 @@ cores beside a `make signoff` run (commit `934884b`).
 | `make groute` | global route and the congestion report |
 | `make final` | clock trees, routing, ECO and the GDS on the seven-layer stack |
 | `make equiv` | equivalence of the placed netlist with the RTL |
-| `make signoff` | everything from a clean checkout, then the whole sign-off run and the own checks, for release 1.0, for the ECO of release 1.1 and for the 900 MHz grade |
+| `make signoff` | everything from a clean checkout, then the whole sign-off run and the own checks, for release 1.0, for the ECO of release 1.1, for the 900 MHz grade and for its ECO, release 1.3 |
 | `make eco-final` | the release 1.1 ECO: patched sources, their synthesis, `eco/layout.tcl` on the 1.0 database and the GDS, in `build/eco/` |
 | `make eco-signoff` | sign-off of the ECO layout, its equivalence with the patched RTL and the own checks on it |
 | `make eco-bench` | the patched bench through the sign-off command (in CI) |
@@ -204,8 +288,12 @@ cores beside a `make signoff` run (commit `934884b`).
 | `make g7200-final` | the 900 MHz grade from synthesis to GDS in `build/g7200/` (`make g7200-place`, `g7200-route` and the rest stop earlier) |
 | `make g7200-signoff` | the grade's sign-off run, the equivalence of its routed netlist with release 1.1's sources, its own checks and the drop at the worst bump offset |
 | `make g7200-bench`, `g7200-early`, `g7200-equiv` | the grade's bench at 900 MHz, its early run and the equivalence of its placed netlist (in CI) |
-| `make g7200-drc-draws`, `g7200-compare`, `g7200-picture` | four more DRC window draws and their union, the figure table beside release 1.1, the picture |
-| `make views` | the hand-off views of release 1.1 and then of the grade by mode and corner, read back and compared with the block at every port, with the grid and drop report and a manifest, into `build/views/` and `build/views-7200/` (after `make signoff`) |
+| `make g7200-drc-draws`, `g7200-compare`, `g7200-picture` | four more DRC window draws and their union, the figure table of releases 1.1, 1.2 and 1.3, the picture |
+| `make e7200-final` | release 1.3: the patched copy and its synthesis, the ECO stage on the grade's routed database (after its fingerprint check) and both modes' timing, the GDS, in `build/e7200/` |
+| `make e7200-signoff` | release 1.3's recorded sign-off run, the two-step equivalence, its own checks (the scan chains against release 1.2's among them) and the drop at the worst bump offset |
+| `make e7200-bench`, `e7200-wrap`, `e7200-equiv`, `e7200-early` | the patched bench at 900 MHz, the counter wrap from its own top, the patched synthesis's equivalence and its early run (in CI) |
+| `make e7200-fingerprint-test`, `e7200-paths`, `e7200-drc-draws`, `e7200-picture` | the start check on a start with one cell moved, slack at the changed loads before and after, DRC draws until every changed window is drawn, the picture of the change |
+| `make views` | the hand-off views of release 1.1, of the grade and of release 1.3 by mode and corner, read back and compared with the block at every port, with the grid and drop report and a manifest, into `build/views/`, `build/views-7200/` and `build/views-7200-eco/` (after `make signoff`) |
 | `make release-picture` | the README's picture of the released layout |
 | `make model` | the Murphi models (outside CI) |
 
