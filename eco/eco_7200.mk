@@ -200,7 +200,7 @@ e7200-paths:
 # Further draws of sign-off's DRC windows on the ECO's layout, beside the
 # recorded run's, until every window that holds a changed wire has been
 # drawn (the script fails while one is not).
-E7200_DRC_SEEDS ?= 11 12 13 14
+E7200_DRC_SEEDS ?= $(shell seq 11 28)
 .PHONY: e7200-drc-draws
 e7200-drc-draws: e7200-final
 	$(MAKE) --no-print-directory drc-seeds DRC_SEEDS="$(E7200_DRC_SEEDS)" DRC_CONFIG=$(E7200_CONFIG) \

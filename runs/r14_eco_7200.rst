@@ -295,6 +295,28 @@ from the clean clone's report and passes as before (``-11.13 ps``, shift
 pessimism). CI passed on a clean clone of ``e7bd3d3`` with an empty HOME
 (``ci: 14 passed, 0 failed``, 1,693 s beside these runs).
 
+DRC over the change
+-------------------
+
+Sign-off's ``drc`` check draws 52 of the die's 260 windows a run. The
+recorded run's draw and seeds 11 to 28 on the ECO's layout (``signoff
+run signoff/home_agent_7200_eco.toml --only drc --seed N``, as ``make
+e7200-drc-draws`` runs them) each found 0 violations. Together they
+drew 236 of the 260 windows (``runs/drc_windows_7200_eco.csv``), and 66
+of the 67 windows that hold a wire of a changed net
+(``runs/drc_changed_windows_7200_eco.csv``, written by
+``scripts/drc_windows.py --changed-nets``)::
+
+  union of 19 draws: 236 of 260 windows (90.8%), 24 never drawn
+  windows with changed wires: 67, drawn 66, never drawn 1 c3r5
+  drc_windows: FAIL, a window with changed wires was never drawn
+
+Window c3r5 (29.4 to 39.1 µm across, 47.7 to 57.2 µm up) is the one
+core window that no draw took, so the draws are not even over the die
+(core windows took 760 hits where an even draw gives 627, macro windows
+78 where it gives 182). It stays a listed miss: the change's wires there
+have not been through the kit's DRC deck.
+
 The views' optimism at fab_wdat_valid
 --------------------------------------
 

@@ -154,7 +154,11 @@ the ERRORS counts of the resolver and the snoop response input loosely
 (either result for 32 edges), since their counting edge is not fixed at
 the ports; the equivalence checker proves the routed netlist against the
 patched synthesis, itself proved against the sources, because the direct
-proof did not end in 780 s. DRC_WINDOWS_STATUS
+proof did not end in 780 s. Sign-off's DRC draws
+(52 of 260 windows each, the recorded run's and seeds 11 to 28) found no
+violation and drew 66 of the 67 windows that hold a changed wire; one,
+c3r5 (29.4 to 39.1 µm across, 47.7 to 57.2 µm up), was never drawn in
+19 draws (`runs/drc_changed_windows_7200_eco.csv`).
 
 The views' 2.74 ps optimism at the grade's `fab_wdat_valid` is found and
 mended: the timing model writer drops paths through a full adder's
