@@ -66,7 +66,7 @@ database, whose start matched the fingerprint and whose result came out
 byte for byte equal to the working one, and gave `SIGNOFF PASS
 home_agent_7200_eco: 30 passed` with `--record`, the seeded faults
 included, with the two-step equivalence, every own check and the drop
-at the worst bump offset passing. Three earlier sign-off runs of that
+at the worst bump offset passing. Three other sign-off runs of that
 `make signoff` did not finish for the machine's sake, not the design's:
 release 1.0's failed its mutants check with a bench build error when the
 disk filled, and 1.1's and 1.2's were killed for memory while other
@@ -77,7 +77,8 @@ home_agent_7200: 30 passed`, each within its record. `signoff run
 signoff/home_agent_7200_eco.toml --release` gave `SIGNOFF PASS
 home_agent_7200_eco: 31 passed` on the same layout in the working
 checkout, and `make views` wrote, read back and compared release 1.3's
-views there (run 14). CI passed on a clean clone of `e7bd3d3` (below).
+views there (run 14). CI passed on clean clones of `e7bd3d3` and
+`e6d8fa4` (below).
 Release 1.3 is signed off.
 
 **Release 1.2** adds the DDR5-7200 grade, `home_agent_7200`: release
@@ -270,10 +271,11 @@ release 1.3 its patched bench at 900 MHz, the counter wrap from its own
 top, the patched synthesis with its equivalence proof, and that
 netlist placed with the grade's settings for its early run. It ends
 with one line `ci: N passed, N failed`. On a clean clone of commit
-`e7bd3d3` with an empty HOME it gave `ci: 14 passed, 0 failed` in 28
-minutes (1,693 s) on 15 cores, beside a `make signoff` run, a sign-off
-run with `--release` and DRC draws; the release 1.3 steps added about
-9 minutes of it.
+`e6d8fa4` with an empty HOME it gave `ci: 14 passed, 0 failed` in 20
+minutes (1,181 s) on 15 cores beside four DRC draws, and on `e7bd3d3`
+the same in 28 minutes (1,693 s) beside a `make signoff` run and a
+sign-off run with `--release`; the release 1.3 steps take about 7 to 9
+minutes of it.
 
 | target | what it does |
 |---|---|
