@@ -315,7 +315,8 @@ Window c3r5 (29.4 to 39.1 µm across, 47.7 to 57.2 µm up) is the one
 core window that no draw took, so the draws are not even over the die
 (core windows took 760 hits where an even draw gives 627, macro windows
 78 where it gives 182). It stays a listed miss: the change's wires there
-have not been through the kit's DRC deck.
+have not been through the kit's DRC deck. Seeds 29 to 32 were started
+and stopped unfinished, so they count for nothing here.
 
 The views' optimism at fab_wdat_valid
 --------------------------------------
