@@ -195,21 +195,24 @@ equiv-netlists:
 # SIMULATION
 # SIM_FILES lists the sources in order (RTL, models and bench, or a netlist
 # with CELL_MODELS). Each run gets a folder named by top, seed and plusargs.
+# SIM_MORE_TOPS names further top modules, elaborated beside SIM_TOP.
 SIM_DIR      ?= build/sim
 SIM_TOP      ?= $(TOP)_tb
 SIM_SEED     ?= 1
 SIM_PLUSARGS ?=
+SIM_MORE_TOPS ?=
 SIM_TIMESCALE ?= 1ns/1ps
 SIM_NAME     ?= $(SIM_TOP)-$(SIM_SEED)$(subst $(space),,$(subst +,-,$(SIM_PLUSARGS)))
 SIM_RUN_DIR   = $(SIM_DIR)/$(SIM_NAME)
 CELL_MODELS  ?= $(SIM_DIR)/cells.v
 
 SIM_WORDS = $(shell $(POPPY) --version 2>/dev/null) top=$(SIM_TOP) seed=$(SIM_SEED) \
-  timescale=$(SIM_TIMESCALE) plusargs=$(SIM_PLUSARGS) files=$(SIM_FILES)
+  timescale=$(SIM_TIMESCALE) plusargs=$(SIM_PLUSARGS) files=$(SIM_FILES) \
+  $(if $(SIM_MORE_TOPS),more_tops=$(SIM_MORE_TOPS))
 
 SIM_STEPS = \
   printf '%s\n' $(SIM_FILES) > $(SIM_RUN_DIR)/files.f; \
-  $(SIM) -f $(SIM_RUN_DIR)/files.f --top $(SIM_TOP) --seed $(SIM_SEED) --timescale $(SIM_TIMESCALE) $(SIM_PLUSARGS) \
+  $(SIM) -f $(SIM_RUN_DIR)/files.f --top $(SIM_TOP) $(addprefix --top ,$(SIM_MORE_TOPS)) --seed $(SIM_SEED) --timescale $(SIM_TIMESCALE) $(SIM_PLUSARGS) \
     > $(SIM_RUN_DIR)/sim.log 2>&1; status=$$?; \
   tail -5 $(SIM_RUN_DIR)/sim.log; \
   echo "sim: $(SIM_NAME) exit $$status"; \
