@@ -67,16 +67,53 @@ proc net_driver_inst {net} {
 # MACRO CLOCK PINS OFF THE TREE
 # The tree builder would put the macros on a tree of their own, clocked far
 # ahead of the registers. Their pins are taken off now and hung on the
-# register tree afterwards, so that they share its latency.
+# register tree afterwards, so that they share its latency. Where the RTL
+# gates a port's clock (release 2.0), the gate is taken off instead: its
+# output keeps the pins of one port of one macro pair, and the gate hangs
+# where the pair's feed leaves the tree.
+set macro_groups {}
+set clock_gates_seen [dict create]
+set ungated_pins 0
 foreach inst [macro_insts] {
   foreach pin {rclk wclk} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getName] ne "uclk"} {
-      stage_fail "[$inst getName]/$pin is not on uclk"
+    if {$net ne "NULL" && [$net getName] eq "uclk"} {
+      $iterm disconnect
+      incr ungated_pins
+      continue
     }
-    $iterm disconnect
+    set gate [expr {$net eq "NULL" ? "NULL" : [net_driver_inst $net]}]
+    if {$gate ne "NULL" && [dict exists $clock_gates_seen [$gate getName]]} continue
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]
+        || [[[$gate findITerm CLK] getNet] getName] ne "uclk"} {
+      stage_fail "[$inst getName]/$pin is neither on uclk nor behind a clock gate on uclk"
+    }
+    dict set clock_gates_seen [$gate getName] 1
+    set pins {}
+    foreach load [net_loads $net] {
+      if {[[$load getInst] getMaster] ne [$inst getMaster] || [[$load getMTerm] getName] ne $pin} {
+        stage_fail "clock gate [$gate getName] drives [[$load getInst] getName]/[[$load getMTerm] getName], not only macro $pin pins"
+      }
+      lappend pins $load
+    }
+    # One pair's port: at most two pins, facing each other across a channel.
+    if {[llength $pins] > 2} {
+      stage_fail "clock gate [$gate getName] drives [llength $pins] macro pins, more than one pair's port"
+    }
+    if {[llength $pins] == 2} {
+      set apart [expr {abs([[[lindex $pins 0] getBBox] xMin] - [[[lindex $pins 1] getBBox] xMin]) / double($dbu)}]
+      if {$apart > $macro_channel + 2 * $macro_halo} {
+        stage_fail "clock gate [$gate getName] drives pins $apart um apart, not a pair across one channel"
+      }
+    }
+    [$gate findITerm CLK] disconnect
+    lappend macro_groups [list $gate $pins]
   }
+}
+# Two ports a pair: as many gates as macros, and no pin left ungated.
+if {[llength $macro_groups] > 0 && ([llength $macro_groups] != [llength [macro_insts]] || $ungated_pins > 0)} {
+  stage_fail "found [llength $macro_groups] macro clock gates and $ungated_pins ungated pins, expected one gate for each port of each pair"
 }
 
 # TREES
@@ -113,8 +150,9 @@ if {[llength $leaf_buffers] == 0} {
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set buffer_width [$buffer_master getWidth]
 set halo [expr {round($macro_halo * $dbu)}]
+set ungated_macros [expr {[llength $macro_groups] > 0 ? {} : [macro_insts]}]
 set index 0
-foreach inst [macro_insts] {
+foreach inst $ungated_macros {
   set pins [list [$inst findITerm rclk] [$inst findITerm wclk]]
   set pin_box [[lindex $pins 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -165,6 +203,78 @@ foreach inst [macro_insts] {
   $buffer setPlacementStatus PLACED
   puts [format "%s clocks from %s beside %s, fed from %s, %d of %d levels above %s, %.1f um away" \
           [$buffer getName] [$net getName] [$inst getName] [$feed getName] $level $lift \
+          [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+  incr index
+}
+
+# GATED MACRO CLOCKS
+# Each gate hangs on the feed that the lift gives for the nearest register
+# leaf to its pins, in the channel between the pair, and a buffer beside
+# the pins drives them: a gate alone cannot drive two macro clock pins
+# within the slew bar.
+proc lifted_feed {leaf_buffers x y name} {
+  set nearest ""
+  set nearest_distance 0
+  foreach leaf $leaf_buffers {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set feed [[$nearest findITerm A] getNet]
+  set lift 0
+  foreach {pattern levels} $::macro_clock_lift {
+    if {[string match $pattern $name]} {
+      set lift $levels
+      break
+    }
+  }
+  for {set level 0} {$level < $lift} {incr level} {
+    set up [net_driver_inst $feed]
+    if {$up eq "NULL" || ![is_tree_cell $up]} break
+    set feed [[$up findITerm A] getNet]
+  }
+  return [list $feed $level $lift $nearest $nearest_distance]
+}
+
+foreach group $macro_groups {
+  lassign $group gate pins
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set pin_x [expr {$sum_x / [llength $pins]}]
+  set pin_y [expr {$sum_y / [llength $pins]}]
+  set first [[lindex $pins 0] getInst]
+  lassign [lifted_feed $leaf_buffers $pin_x $pin_y [$first getName]] feed level lift nearest nearest_distance
+
+  [$gate findITerm CLK] connect $feed
+  set gated_net [[$gate findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+
+  # The buffer beside the pins, the gate a row further from the macros'
+  # bottom edge, both in the channel; legalization settles them.
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  $buffer setLocation [expr {$pin_x - $buffer_width / 2}] $pin_y
+  $buffer setPlacementStatus PLACED
+  $gate setLocation [expr {$pin_x - [[$gate getMaster] getWidth] / 2}] [expr {$pin_y + $row_height}]
+  $gate setPlacementStatus PLACED
+  puts [format "%s clocks from %s behind gate %s, the gate fed from %s, %d of %d levels above %s, %.1f um away" \
+          [$buffer getName] [$net getName] [$gate getName] [$feed getName] $level $lift \
           [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
   incr index
 }
@@ -365,7 +475,7 @@ if {$widest_fanout > $max_fanout} {
 repair_timing -setup -setup_margin $setup_margin
 set vt_stage cts
 source [file join $flow_dir vt_plan.tcl]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_supplies

@@ -56,7 +56,7 @@ if {!$setup_miss && !$hold_miss} {
   if {$setup_miss} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
 
   # Only new and resized cells may move.
   set locked {}

@@ -8,6 +8,9 @@ PNR_DIR      ?= build/pnr
 PNR_NETLIST  ?= build/synth/$(TOP).v
 PNR_SDC      ?= constraints/$(TOP).sdc
 PNR_SETTINGS ?=
+# Files that the settings file sources in turn, so that a stage reruns when
+# they change.
+PNR_SETTINGS_DEPS ?=
 PNR_HOOKS    ?= tools/hooks
 PNR_LOGS      = $(PNR_DIR)/logs
 
@@ -22,7 +25,8 @@ STACK_INPUTS = scripts/derive_stack.py \
   $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 STACK_FILES = $(addprefix $(STACK_DIR)/,asap7_tech_m7.lef setRC.tcl make_tracks.tcl asap7_m7.lyt asap7_m7.lyp)
 # The layout stages read the stack's LEF, RC and tracks, not its KLayout files.
-FLOW_COMMON = flow/settings.tcl flow/setup.tcl $(filter-out %.lyt %.lyp,$(STACK_FILES)) /opt/signoff/sdc.tcl $(PNR_SETTINGS)
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl $(filter-out %.lyt %.lyp,$(STACK_FILES)) /opt/signoff/sdc.tcl $(PNR_SETTINGS) \
+  $(PNR_SETTINGS_DEPS)
 
 # CONTENT STAMPS
 # A stage runs again only when the digest of its input files, including the

@@ -19,7 +19,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 set vt_stage route
 source [file join $flow_dir vt_plan.tcl]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_supplies
 

@@ -84,6 +84,9 @@ set port_input_skip    {uclk rclk urst_n rrst_n scan_en scan_in}
 set clock_max_skew     20                   ;# ps; a tighter tree makes the gated port registers less late (runs/r09)
 set clock_sink_slew    60                   ;# ps at SS, so that TT stays under the 60 ps bar
 set hold_margin        15                   ;# ps; left for the chip's own hold and the extraction's spread
+# Cells freed for hold repair alone: off the dont-use list only while it
+# runs, so that synthesis and setup repair never take them. None here.
+set hold_cells         {}
 
 # GLOBAL ROUTE
 set signal_layers     M2-M7

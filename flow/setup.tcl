@@ -97,6 +97,25 @@ proc set_cell_limits {} {
   set_dont_use $::dont_use
 }
 
+# Hold repair, with the cells of hold_cells freed for it alone.
+proc repair_hold {margin} {
+  set freed {}
+  foreach pattern $::hold_cells {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells] == 0} {
+      stage_fail "hold cell $pattern is in no library"
+    }
+    lappend freed {*}$cells
+  }
+  if {[llength $freed] > 0} {
+    unset_dont_use $freed
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[llength $freed] > 0} {
+    set_dont_use $freed
+  }
+}
+
 # STAGE LOADING
 proc load_netlist {} {
   read_physical_libraries
