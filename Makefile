@@ -19,6 +19,8 @@ include tests/checks.mk
 include eco/eco.mk
 include flow/grade_7200.mk
 include eco/eco_7200.mk
+include b0/b0.mk
+include b0/verify.mk
 
 SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the design description of a patched copy of the sources, or of a
-speed grade of it (--period, with the bench's +period_ns as a --plusarg)."""
+speed grade of it (--period, with the bench's +period_ns as a --plusarg),
+with bench files of the project in place of the copy's (--bench-file)."""
 
 import argparse
 import json
@@ -17,6 +18,8 @@ def main():
                         help="added to every bench run")
     parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
                         help="sets a clock's period and target")
+    parser.add_argument("--bench-file", action="append", default=[], metavar="OLD=NEW",
+                        help="a bench file of the project in place of one of the copy's")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -32,6 +35,11 @@ def main():
     design["inc"] = [moved(path) for path in design["inc"]]
     bench = design["bench"]
     bench["files"] = [moved(path) for path in bench["files"]]
+    for setting in args.bench_file:
+        old, _, new = setting.partition("=")
+        if moved(old) not in bench["files"] or not os.path.exists(new):
+            sys.exit(f"eco_design: no bench file {old} to replace, or no {new}")
+        bench["files"][bench["files"].index(moved(old))] = new
     bench["inc"] = [moved(path) for path in bench["inc"]]
     bench["data"] = [moved(path) for path in bench["data"]]
     if args.plusarg:
