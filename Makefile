@@ -43,21 +43,105 @@ function:
 early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/4_place.def --out $(SIGNOFF_OUT)-early
 
-# The whole sign-off run, then the project's own checks on the same layout,
-# for release 1.0 and then for the ECO of release 1.1 on it, the drop of
-# release 1.1 at the worst bump offset allowed, then the same for the
-# 900 MHz grade and for release 1.3, its metal-only ECO, whose run is
-# recorded. Every part runs, and the target fails if any does.
-signoff: final
+# The whole sign-off run of every level, each with the project's own checks
+# on the same layout: release 1.0, the ECO of release 1.1 on it, the 900
+# MHz grade, release 1.3 (its metal-only ECO) and release 2.0, whose run is
+# recorded. The layouts are built first, one after the other. A sign-off
+# run peaks at about 26 GB (runs/r15), so two do not fit beside each other
+# on a 47 GB machine: the runs go one at a time, and each level's own
+# checks, which need a few GB, run beside the next level's sign-off run.
+# Each part's peak memory and folder size go to build/signoff-usage.txt,
+# and a level's bulky scratch files are removed once its checks are done.
+# Every part runs, and the target fails if any does.
+SIGNOFF_LEVELS = block eco g7200 e7200 b0
+SIGNOFF_USAGE  = build/signoff-usage.txt
+MEASURED       = $(PYTHON) scripts/peak_usage.py --out $(SIGNOFF_USAGE)
+# Sign-off's builds and traces inside a finished run folder, which no later
+# step reads (report.json, ir, power, activity and timing stay).
+SIGNOFF_SCRATCH = gatesim/obj mutants/runs coverage/obj bench/obj activity/obj simulator parasitics/*.spef
+
+signoff_run_block = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)-full
+signoff_run_eco   = $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)-eco
+signoff_run_g7200 = $(SIGNOFF) run $(G7200_CONFIG) -j $(SIGNOFF_CORES) --out $(G7200_SIGNOFF)
+signoff_run_e7200 = $(SIGNOFF) run $(E7200_CONFIG) -j $(SIGNOFF_CORES) $(E7200_RECORD) --out $(E7200_SIGNOFF)
+signoff_run_b0    = $(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_CORES) $(B0_RECORD) --out $(B0_SIGNOFF)
+signoff_out_block = $(SIGNOFF_OUT)-full
+signoff_out_eco   = $(SIGNOFF_OUT)-eco
+signoff_out_g7200 = $(G7200_SIGNOFF)
+signoff_out_e7200 = $(E7200_SIGNOFF)
+signoff_out_b0    = $(B0_SIGNOFF)
+
+.PHONY: signoff signoff-layouts $(addprefix signoff-checks-,$(SIGNOFF_LEVELS))
+
+signoff:
+	@rm -f $(SIGNOFF_USAGE); start=$$(date +%s); status=0; checks=""; \
+	$(MAKE) --no-print-directory signoff-layouts || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  case $$level in \
+	    block) run="$(signoff_run_block)"; out=$(signoff_out_block);; \
+	    eco)   run="$(signoff_run_eco)"; out=$(signoff_out_eco);; \
+	    g7200) run="$(signoff_run_g7200)"; out=$(signoff_out_g7200);; \
+	    e7200) run="$(signoff_run_e7200)"; out=$(signoff_out_e7200);; \
+	    b0)    run="$(signoff_run_b0)"; out=$(signoff_out_b0);; \
+	  esac; \
+	  $(MEASURED) --name "$$level sign-off" --folder $$out -- $$run > build/signoff-$$level.log 2>&1 || status=1; \
+	  grep -h '^SIGNOFF ' build/signoff-$$level.log || echo "signoff: no verdict for $$level"; \
+	  if [ -n "$$checks" ]; then wait $$checks || status=1; fi; \
+	  $(MEASURED) --name "$$level checks" -- $(MAKE) --no-print-directory signoff-checks-$$level \
+	    > build/signoff-checks-$$level.log 2>&1 & checks=$$!; \
+	done; \
+	wait $$checks || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "=== $$level"; grep -v '^\s*note:' build/signoff-$$level.log | tail -40; cat build/signoff-checks-$$level.log; \
+	done; \
+	grep -h '^SIGNOFF ' $(foreach level,$(SIGNOFF_LEVELS),build/signoff-$(level).log); \
+	cat $(SIGNOFF_USAGE); \
+	echo "signoff: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+signoff-layouts: final
+	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory g7200-final
+	$(MAKE) --no-print-directory e7200-final
+	$(MAKE) --no-print-directory b0-final
+
+# $(1) run folder
+signoff_free = cd $(1) 2>/dev/null && rm -rf $(SIGNOFF_SCRATCH); true
+
+signoff-checks-block:
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)-full || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(PYTHON) scripts/grid_share.py --def $(PNR_DIR)/final.def || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(call signoff_free,$(signoff_out_block)); exit $$status
+
+signoff-checks-eco:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory bump-offset-ir || status=1; \
-	$(MAKE) --no-print-directory g7200-signoff || status=1; \
-	$(MAKE) --no-print-directory e7200-signoff || status=1; \
-	exit $$status
+	$(call signoff_free,$(signoff_out_eco)); exit $$status
+
+signoff-checks-g7200:
+	@status=0; \
+	$(MAKE) --no-print-directory g7200-equiv-final || status=1; \
+	$(MAKE) --no-print-directory g7200-checks || status=1; \
+	$(MAKE) --no-print-directory g7200-bump-offset-ir || status=1; \
+	$(call signoff_free,$(signoff_out_g7200)); exit $$status
+
+signoff-checks-e7200:
+	@status=0; \
+	$(MAKE) --no-print-directory e7200-equiv-final || status=1; \
+	$(MAKE) --no-print-directory e7200-checks || status=1; \
+	$(MAKE) --no-print-directory e7200-bump-offset-ir || status=1; \
+	$(call signoff_free,$(signoff_out_e7200)); exit $$status
+
+signoff-checks-b0:
+	@status=0; \
+	$(MAKE) --no-print-directory b0-equiv-final || status=1; \
+	$(MAKE) --no-print-directory b0-lockstep || status=1; \
+	$(MAKE) --no-print-directory b0-checks || status=1; \
+	$(MAKE) --no-print-directory b0-bump-offset-ir || status=1; \
+	$(call signoff_free,$(signoff_out_b0)); exit $$status
 
 # CLOCK TREE STAGE CHECKS
 # The tree stage restitches the scan chains, so its netlist is proved equal
@@ -71,20 +155,51 @@ tree-checks: cts
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Every step runs, and the summary counts them, so one failure does not hide the next.
-CI_STEPS = function eco-bench place equiv tree-checks early g7200-bench g7200-place g7200-equiv g7200-early \
-  e7200-bench e7200-wrap e7200-equiv e7200-early
+# The shared sources and the stack are written first. Then each level's
+# steps run in order in a group of their own, the four groups side by side,
+# each step logged under build/ci. Every step runs, and the summary counts
+# them, so one failure does not hide the next.
+CI_PREPARE  = stack eco-src g7200-src e7200-src b0-src
+CI_BLOCK    = function eco-bench place equiv tree-checks early
+CI_G7200    = g7200-bench g7200-place g7200-equiv g7200-early
+CI_E7200    = e7200-bench e7200-wrap e7200-equiv e7200-early
+CI_B0       = b0-bench b0-equiv b0-lockstep b0-early
+CI_GROUPS   = block g7200 e7200 b0
+CI_DIR      = build/ci
+CI_CORES   ?= 4
+CI_MAKE     = $(MAKE) --no-print-directory $(addprefix -o ,$(CI_PREPARE)) SIGNOFF_CORES=$(CI_CORES)
 
+.PHONY: ci $(addprefix ci-,$(CI_GROUPS))
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
-	  else failed=$$((failed+1)); failures="$$failures $$step"; fi; \
-	done; \
-	echo "failed steps:$${failures:- none}"; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory $(CI_PREPARE) > $(CI_DIR)/prepare.log 2>&1 \
+	  || { tail -20 $(CI_DIR)/prepare.log; echo "ci: the sources could not be prepared"; exit 1; }
+	@start=$$(date +%s); \
+	for group in $(CI_GROUPS); do \
+	  $(MAKE) --no-print-directory ci-$$group > $(CI_DIR)/$$group.log 2>&1 & \
+	done; wait; \
+	cat $(addprefix $(CI_DIR)/,$(addsuffix .log,$(CI_GROUPS))); \
+	passed=$$(cat $(CI_DIR)/*.result | grep -c ' pass$$'); \
+	failed=$$(cat $(CI_DIR)/*.result | grep -vc ' pass$$'); \
+	expected=$(words $(CI_BLOCK) $(CI_G7200) $(CI_E7200) $(CI_B0)); \
+	echo "failed steps: $$(grep -vh ' pass$$' $(CI_DIR)/*.result | cut -d' ' -f1 | tr '\n' ' ')"; \
+	echo "ci: $$passed passed, $$failed failed of $$expected steps in $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0 -a $$passed -eq $$expected
+
+# $(1) group, $(2) its steps in order
+define ci_group
+ci-$(1):
+	@for step in $(2); do \
+	  echo "=== $$$$step"; begin=$$$$(date +%s); \
+	  if $(CI_MAKE) $$$$step > $(CI_DIR)/$$$$step.log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	  tail -15 $(CI_DIR)/$$$$step.log; \
+	  echo "$$$$step $$$$(( $$$$(date +%s) - begin )) s $$$$verdict" | tee $(CI_DIR)/$$$$step.result; \
+	done
+endef
+$(eval $(call ci_group,block,$(CI_BLOCK)))
+$(eval $(call ci_group,g7200,$(CI_G7200)))
+$(eval $(call ci_group,e7200,$(CI_E7200)))
+$(eval $(call ci_group,b0,$(CI_B0)))
 
 # STAGE ORDER
 floorplan: synth
@@ -111,16 +226,16 @@ VIEW_ARC_TOLERANCE ?= 2.0
 VIEW_ARC_PESSIMISM ?= 12.0
 
 # make views writes release 1.1's, from the ECO's layout and sign-off run,
-# then the 900 MHz grade's in build/views-7200 and release 1.3's in
-# build/views-7200-eco. view-files takes any layout folder and its last
-# stage.
+# then the 900 MHz grade's in build/views-7200, release 1.3's in
+# build/views-7200-eco and release 2.0's in build/views-7200-b0.
+# view-files takes any layout folder and its last stage.
 VIEW_STAGE   ?= 8_eco
 VIEW_NAME    ?= $(TOP)
 VIEW_SOURCES ?= signoff/$(TOP).power.toml
 export VIEW_STAGE
 
 .PHONY: views view-files
-views: eco-final g7200-final e7200-final
+views: eco-final g7200-final e7200-final b0-final
 	@status=0; \
 	$(MAKE) --no-print-directory view-files PNR_DIR=$(ECO_PNR_DIR) VIEW_STAGE=9_eco \
 	  VIEW_SIGNOFF=$(SIGNOFF_OUT)-eco VIEW_NAME=$(TOP)_eco || status=1; \
@@ -131,6 +246,9 @@ views: eco-final g7200-final e7200-final
 	  VIEW_STAGE=9_eco VIEWS_DIR=build/views-7200-eco CHECKS_DIR=$(E7200_DIR)/checks \
 	  VIEW_SIGNOFF=$(E7200_SIGNOFF) VIEW_NAME=$(TOP)_7200_eco VIEW_SOURCES=signoff/$(TOP)_7200.power.toml \
 	  || status=1; \
+	$(MAKE) --no-print-directory view-files PNR_DIR=$(B0_PNR_DIR) PNR_SETTINGS=$(B0_SETTINGS) \
+	  VIEWS_DIR=build/views-7200-b0 CHECKS_DIR=$(B0_DIR)/checks VIEW_SIGNOFF=$(B0_SIGNOFF) \
+	  VIEW_NAME=$(TOP)_7200_b0 VIEW_SOURCES=signoff/$(TOP)_7200.power.toml || status=1; \
 	exit $$status
 
 view-files:

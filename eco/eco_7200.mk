@@ -124,8 +124,8 @@ e7200-checks:
 	fi; \
 	exit $$status
 
-# The run writes its figures to runs/signoff.csv (--record).
-E7200_RECORD ?= --record
+# Release 1.3 is recorded in runs/signoff.csv; E7200_RECORD=--record records it again.
+E7200_RECORD ?=
 e7200-signoff: e7200-final
 	@status=0; \
 	$(SIGNOFF) run $(E7200_CONFIG) -j $(SIGNOFF_CORES) $(E7200_RECORD) --out $(E7200_SIGNOFF) || status=1; \
