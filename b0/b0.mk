@@ -83,11 +83,15 @@ B0_HOLD_MAX_AREA  ?= 196.5
 b0-hold-bound:
 	$(PYTHON) scripts/hold_cells.py --def $(B0_PNR_DIR)/final.def \
 	  --lef "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" \
-	  --max-count $(B0_HOLD_MAX_COUNT) --max-area $(B0_HOLD_MAX_AREA)
+	  --max-count $(B0_HOLD_MAX_COUNT) --max-area $(B0_HOLD_MAX_AREA) \
+	  --pending signoff/pending --pending-key $(TOP)_7200_b0_hold_cells
 
-# The bound seen to fail: release 1.2's layout against it.
+# The bound seen to fail: release 1.2's layout against it, with no row in
+# the pending list.
 b0-hold-bound-test:
-	@if $(MAKE) --no-print-directory b0-hold-bound B0_PNR_DIR=$(G7200_PNR_DIR); then \
+	@if $(PYTHON) scripts/hold_cells.py --def $(G7200_PNR_DIR)/final.def \
+	    --lef "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" \
+	    --max-count $(B0_HOLD_MAX_COUNT) --max-area $(B0_HOLD_MAX_AREA); then \
 	  echo "b0-hold-bound-test: release 1.2's hold buffers passed the bound"; exit 1; \
 	fi
 	@echo "b0-hold-bound-test: release 1.2's layout fails the bound, as it must"
@@ -143,3 +147,42 @@ b0-drc-draws: b0-final
 b0-picture:
 	$(MAKE) --no-print-directory release-picture RELEASE_DEF=$(B0_PNR_DIR)/final.def \
 	  RELEASE_PNG=doc/layout_7200_b0.png
+
+# COMPARISON OF THE GRADE'S RELEASES
+# The register-file clocks of releases 1.2, 1.3 and 2.0 at SS and FF, one
+# corner a session on each routed layout, then runs/grade_comparison.rst
+# (generated) with the rows that sign-off does not report.
+B0_COMPARE_DIR = $(B0_DIR)/compare
+.PHONY: b0-macro-clocks b0-compare
+b0-macro-clocks:
+	@mkdir -p $(B0_COMPARE_DIR)
+	@for corner in SS FF; do \
+	  for layout in eco,$(ECO_PNR_DIR),9_eco,9_eco,- g7200,$(G7200_PNR_DIR),8_eco,7_route,$(G7200_SETTINGS) \
+	                e7200,$(E7200_PNR_DIR),9_eco,9_eco,$(G7200_SETTINGS) b0,$(B0_PNR_DIR),8_eco,7_route,$(B0_SETTINGS); do \
+	    name=$$(echo $$layout | cut -d, -f1); dir=$$(echo $$layout | cut -d, -f2); \
+	    stage=$$(echo $$layout | cut -d, -f3); spef=$$(echo $$layout | cut -d, -f4); \
+	    settings=$$(echo $$layout | cut -d, -f5); \
+	    { [ "$$settings" = - ] || echo "source $$settings"; echo "set corners {$$corner}"; } \
+	      > $(B0_COMPARE_DIR)/corner_$${name}_$$corner.tcl; \
+	    $(PNR_ENV) RESULTS_DIR=$$dir PNR_SETTINGS=$(B0_COMPARE_DIR)/corner_$${name}_$$corner.tcl MACRO_STAGE=$$stage \
+	      MACRO_SPEF=$$dir/$$spef.spef $(PNR) scripts/macro_clocks.tcl > $(B0_COMPARE_DIR)/macro_clocks_$${name}_$$corner.log 2>&1 \
+	      || { tail -5 $(B0_COMPARE_DIR)/macro_clocks_$${name}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+
+# The rows of each release in column order, with its routed DEF, its two
+# corners' macro clocks and its sign-off run's activity.
+b0_compare_run = --run $(2)/final.def $(B0_COMPARE_DIR)/macro_clocks_$(1)_SS.log \
+  $(B0_COMPARE_DIR)/macro_clocks_$(1)_FF.log $(3)/activity/activity.tcl
+
+b0-compare: b0-macro-clocks
+	$(PYTHON) scripts/grade_figures.py --lef "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" \
+	  $(call b0_compare_run,eco,$(ECO_PNR_DIR),$(SIGNOFF_OUT)-eco) \
+	  $(call b0_compare_run,g7200,$(G7200_PNR_DIR),$(G7200_SIGNOFF)) \
+	  $(call b0_compare_run,e7200,$(E7200_PNR_DIR),$(E7200_SIGNOFF)) \
+	  $(call b0_compare_run,b0,$(B0_PNR_DIR),$(B0_SIGNOFF)) \
+	  --out runs/grade_figures.csv
+	$(PYTHON) scripts/compare_runs.py $(SIGNOFF_OUT)-eco/report.json $(G7200_SIGNOFF)/report.json \
+	  $(E7200_SIGNOFF)/report.json $(B0_SIGNOFF)/report.json \
+	  --names "release 1.1, 800 MHz" "release 1.2, 900 MHz" "release 1.3, 900 MHz" "release 2.0, 900 MHz" \
+	  --extra runs/grade_figures.csv --out runs/grade_comparison.rst

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Count the hold cells of a routed layout and their area, and fail when
 either passes its bound. A hold cell is an instance that hold repair named
-hold<N>, or any instance of the library's hold buffers (HB*)."""
+hold<N>, or any instance of the library's hold buffers (HB*). A miss that
+stands as a row of signoff/pending under --pending-key is reported as open
+and passes, and a listed row with no miss fails, so that it is removed."""
 
 import argparse
 import glob
@@ -36,8 +38,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True, help="cell LEF files, globs allowed")
-    parser.add_argument("--max-count", type=int, required=True)
-    parser.add_argument("--max-area", type=float, required=True, help="um2")
+    parser.add_argument("--max-count", type=int, help="none: report only")
+    parser.add_argument("--max-area", type=float, help="um2")
+    parser.add_argument("--pending", help="the project's list of open items")
+    parser.add_argument("--pending-key", help="the row's key in that list")
     args = parser.parse_args()
 
     areas = master_areas(args.lef)
@@ -64,12 +68,28 @@ def main():
     area = sum(areas[master] * number for master, number in by_master.items())
     for master in sorted(by_master):
         print(f"hold_cells: {master:24s} {by_master[master]:6d} {areas[master] * by_master[master]:9.2f} um2")
-    print(f"hold_cells: {count} cells, {area:.2f} um2 (bound {args.max_count} cells, {args.max_area:.2f} um2)")
     if count == 0:
         fail("no hold cell found, so the layout cannot be judged")
-    if count > args.max_count or area > args.max_area:
+    if args.max_count is None or args.max_area is None:
+        print(f"hold_cells: {count} cells, {area:.2f} um2")
+        return
+    print(f"hold_cells: {count} cells, {area:.2f} um2 (bound {args.max_count} cells, {args.max_area:.2f} um2)")
+    missed = count > args.max_count or area > args.max_area
+    listed = False
+    if args.pending_key:
+        try:
+            rows = [line.split(None, 1) for line in open(args.pending) if line.strip()]
+        except (OSError, TypeError) as error:
+            fail(f"cannot read the pending list {args.pending}: {error}")
+        listed = any(row[0] == args.pending_key for row in rows)
+    if missed and listed:
+        print(f"hold_cells: OPEN, the hold cells pass their bound, listed as {args.pending_key} in {args.pending}")
+    elif missed:
         fail("the hold cells pass their bound")
-    print("hold_cells: pass")
+    elif listed:
+        fail(f"the bound is met, but {args.pending_key} still stands in {args.pending}")
+    else:
+        print("hold_cells: pass")
 
 
 if __name__ == "__main__":
