@@ -398,3 +398,73 @@ The plan's section in :doc:`plan` gives it as fixed.
        that netlist.
      - CI's steps ``e7200-bench``, ``e7200-wrap``, ``e7200-equiv`` and
        ``e7200-early`` (run 14).
+
+Power and area recovery of the 7200 grade
+-----------------------------------------
+
+The plan's section for release 2.0 (``home_agent_7200_b0``, gated
+register-file clocks and the library's hold buffers) was reviewed from the
+requirements, the plan and the records of releases 1.2 and 1.3. The
+plan's section in :doc:`plan` gives it as fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - Left to the tree builder, the gated macro branches would be
+       balanced with the registers, 266 to 285 ps at SS against 206 to
+       253 ps in release 1.2, and each macro input would need about
+       48 ps of hold at FF (run 08's 2,270 buffers). An ICGx1 cannot
+       drive a pair's two clock pins (about 50 fF) within the 60 ps slew
+       bar.
+     - high
+     - The gates stay off the tree builder and hang on the lifted feed
+       of the pair's nearest register leaf, in the pair's channel, with
+       a BUFx12f beside the pins. The feeds are lifted further to make
+       up the gate's delay. The enable is timed at the gate's own clock
+       pin.
+     - Run 15's clock-tree trials: macro clock arrival at SS and FF
+       against release 1.2's, at release 1.2's lift (60 to 75 ps late at
+       SS) and at the release's (12 to 18 ps late at SS, 1 to 8 ps at
+       FF), clock-pin slew 48 to 50 ps at SS, register-file input hold
+       cells 150 against 94. Sign-off's clocks and electrical checks
+       pass on the release layout.
+   * - 27
+     - A hold goal of at most 2,000 cells sits at the floor of one cell
+       for each of release 1.2's 1,948 endpoints, and moving the port
+       registers earlier in the tree only moves their need to the next
+       stage (run 09).
+     - medium
+     - The bound comes from a trial that repairs hold with the hold
+       cells on release 1.2's own netlist and tree. The port registers
+       keep their place.
+     - ``runs/trials/hold_cells_7200.mk``: 2,212 hold buffers (2,789
+       hold cells with the buffers that repair resized to HB cells) and
+       196.5 µm² against 3,899 and 347.1 µm². ``make b0-hold-bound``
+       holds the release to it and fails on release 1.2's layout
+       (``make b0-hold-bound-test``). The release misses it by 10% in
+       count and 7% in area after three attempts, listed in
+       ``signoff/pending``.
+   * - 28
+     - An enable made a cycle earlier by registering the read choice
+       moves the macro read and every ``fab_rdat`` and ``mc_wdat`` beat a
+       cycle later. The locked bench checks content and fixed latencies,
+       so it passes, and sign-off's rtl and equiv checks compare only with
+       release 2.0's own RTL.
+     - medium
+     - No enable is delayed. Release 2.0 is compared with release 1.3's
+       sources at every port in every cycle. The checker cannot take a
+       gated clock as a macro port's enable (a macro is compared at its
+       pins, and its clock pin differs), so the comparison is a lockstep
+       simulation of both designs in every bench run.
+     - ``make b0-lockstep``: 12 bench runs, 10,469,178 comparisons, all
+       equal. ``make b0-lockstep-test``: a copy whose pair-1 reads come a
+       cycle late differs at ``fab_rdat_data`` and ``mc_wdat_data``. The
+       checker proves the synthesized and routed netlists equal to
+       release 2.0's sources.

@@ -9,7 +9,8 @@ writes the line back with the new directory when needed. A 320-bit ring
 bus passes through the block on its own clock.
 
 This page states what is seen at the ports and registers in release
-1.3, the 900 MHz grade with the CONTROL register. Where an earlier release
+1.3, the 900 MHz grade with the CONTROL register, and in release 2.0,
+which behaves the same. Where an earlier release
 differs, the section says so. It is the reference for the testbench and
 the reference model in ``model/``.
 
@@ -481,7 +482,11 @@ release  level                    ID          CONTROL
 1.1      ``home_agent_eco``       0x48410130  none
 1.2      ``home_agent_7200``      0x48410130  none
 1.3      ``home_agent_7200_eco``  0x48410230  index 0x03, bit 0 FREEZE
+2.0      ``home_agent_7200_b0``   0x48410230  index 0x03, bit 0 FREEZE
 =======  =======================  ==========  =======================
+
+Release 2.0 is release 1.3's function, cycle for cycle at every port, in a
+full-layer revision, so its ID and CONTROL are release 1.3's.
 
 Counter freeze
 --------------

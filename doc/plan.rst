@@ -842,6 +842,71 @@ reroutes 78 nets, and the grade's timing holds: +46.2 ps of setup at
 SS and +9.9 ps of hold at FF in sign-off, against +47.4 ps and +9.3 ps
 for release 1.2.
 
+Power and area recovery of the 7200 grade
+-----------------------------------------
+
+Release 2.0 (``home_agent_7200_b0``) is the grade's next full-layer
+revision. Its sources are release 1.3's patched copy with one more RTL
+patch (``b0/rtl.patch``), so the function and the register map are
+release 1.3's. It is laid out afresh in the same slot by the grade's
+stages with the settings of ``flow/settings_b0.tcl``.
+
+The register files' clock power is the target. Each macro's Liberty view
+charges 1.345 pJ for every clock edge, both edges, on each of its two
+clock pins, which is 2.42 mW a pin at 900 MHz. The wrapper tied both pins
+to uclk, so the eight macros took about 38.7 mW of clock power whatever
+they did. In release 2.0 each port's clock is gated by that port's
+enable through ``clock_gate`` (test enable ``scan_en``), one gate for
+each port of each macro pair, so a port is clocked only in a cycle that
+uses it.
+
+The workload's request rates give these duties, and sign-off's activity
+of the gated clock nets gives the measured ones (run 15):
+
+================================  ===========  ========  ===========
+port                              planned      measured  saved
+================================  ===========  ========  ===========
+read-return write (memory data,   47%          45.8%     5.2 mW
+snoop data)
+read-return read (requester and   38%          36.3%     6.2 mW
+rewrite share one read)
+write-data write and read,        19% each     18.2%     15.8 mW
+eight pins
+================================  ===========  ========  ===========
+
+Each of the 16 pins saves 2.42 mW × (1 − duty), which takes 27.2 mW from the grade's
+75.1 mW, which leaves about 48 mW before the gates' own power. The goal
+is 60 mW, which leaves room for duties above these.
+
+Every enable is formed within the cycle from registered state, and the
+gates take it at their own clock pin, 45 ps of setup at SS ahead of a
+clock that comes earlier than the macro's. The gates' enables meet that
+with 110 ps or more at SS in sign-off's corners on the routed layout, so
+no enable is predicted a cycle early and no access moves. A gate is open
+in exactly the cycles whose enable is 1.
+
+The macro branches stay out of the tree builder as in release 1.2. Each
+gate hangs on the feed of the pair's nearest register leaf and drives a
+BUFx12f beside the pair's pins, because an ICGx1 alone cannot drive two
+macro clock pins (about 50 fF) within the 60 ps slew bar. The gate and the
+buffer take about 75 ps at SS between feed and pins, where release 1.2's
+buffer alone took 30, so at release 1.2's lift the macros were clocked
+60 to 75 ps later at SS. The feeds are therefore lifted two levels further
+for the read-return pairs and three for the write-data pairs, which
+leaves the arrival 12 to 18 ps later than release 1.2's at SS and 1 to
+8 ps later at FF.
+
+The library's hold buffers HB1xp67 to HB4xp67 were kept out by the
+dont-use list (``*xp*``). At FF they give 13, 20, 27 and 35 ps at a light
+load for 0.058 to 0.102 µm², against 14 ps for a BUFx2 of 0.073 µm², so
+an input that took three BUFx2 needs one or two of them. They are freed
+for hold repair alone (``hold_cells``), and synthesis and setup repair
+keep the list. The input minimum of 0 at the mean clock arrival, the port
+registers' place in the tree and the 15 ps hold margin stay as they were.
+A trial on release 1.2's own netlist and tree sets the bound on hold cells
+at 2,789 cells and 196.5 µm² (cells that hold repair added, and every HB
+cell), against 3,899 and 347.1 µm² in release 1.2.
+
 Measured figures
 ----------------
 
