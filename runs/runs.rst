@@ -49,6 +49,10 @@ run  what                          commit    stage         WNS        TNS     ho
 14f  make signoff, four levels     213d4d9   SIGNOFF PASS  +46.2 ps   0       +9.9 ps    0           0    10,701 µm²
 14g  release 1.3, --release run    213d4d9   SIGNOFF PASS  +46.2 ps   0       +9.9 ps    0           0    10,701 µm²
 14h  release 1.3, DRC draws        213d4d9   drc only      n/a        n/a     n/a        n/a         0    n/a
+15a  hold-cell trial, 1.2 netlist  fbc75ee   routed, flow  +35.6 ps   0       +14.3 ps   0           0    10,503 µm²
+15b  2.0 clock-tree trials t1-t3   partial   tree stage    +6-+29     0       +14.1 ps   n/a         n/a  n/a
+15c  2.0 hold attempts a2, a3      partial   routed, flow  +29-+36    0       +10-+11    0           0    n/a
+15d  release 2.0, recorded         de9c09b   SIGNOFF PASS  +44.1 ps   0       +9.0 ps    0           0    10,427 µm²
 ===  ============================  ========  ============  =========  ======  =========  ==========  ===  ==============
 
 \* synthesis's own estimate before placement and repair, not a placed
@@ -70,7 +74,11 @@ electrical failure on a slow edge, 14d a recorded run whose seeded
 faults could not be planted because the disk was full (rerun alone as
 14e). 14f is the clean checkout's ``make signoff``, in which release
 1.0's run failed for the disk and 1.1's and 1.2's were killed for
-memory; each was run again in that checkout and passed.
+memory; each was run again in that checkout and passed. Runs 15 are
+release 2.0 (``home_agent_7200_b0``): 15a the hold-cell trial on release
+1.2's netlist that sets the hold bound, 15b the clock-tree trials of the
+gated macro clocks (t2 and t3 at four threads, their arrivals only), 15c
+the hold attempts that missed the bound, with the flow's own figures.
 
 Records: r01_trial_synthesis.rst, r02_first_placement.rst,
 r03_placement_48_entries.rst, r04_mutants_and_coverage.rst,
@@ -82,4 +90,6 @@ r11_release_1_1_eco.rst, r12_handoff_corrections.rst (with
 ``drc_windows_7200.csv`` and ``grade_comparison.rst``),
 r14_eco_7200.rst (with ``spare_cells_7200_eco.csv``,
 ``eco_7200_paths.csv``, ``drc_windows_7200_eco.csv`` and
-``drc_changed_windows_7200_eco.csv``).
+``drc_changed_windows_7200_eco.csv``), r15_release_2_0.rst (with
+``spare_cells_7200_b0.csv``, ``grade_figures.csv`` and
+``trials/hold_cells_7200.csv``).

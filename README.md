@@ -14,7 +14,9 @@ of 800 MHz, with 48 tracker entries and eight 128x64 register-file macros.
 A second grade, `home_agent_7200`, runs uclk at 900 MHz for the DDR5-7200
 part, with the same function in the same chip slot. Its release 1.3,
 `home_agent_7200_eco`, adds a version 2 ID and the CONTROL register by a
-metal-only change of its layout.
+metal-only change of its layout, and release 2.0, `home_agent_7200_b0`,
+is a full-layer revision of the grade with release 1.3's function that
+gates the register files' clocks and draws 47 mW where the grade drew 75.
 
 ![Routed block](doc/layout.png)
 
@@ -37,6 +39,12 @@ hidden, in the die's west half from 50 µm up. The spare cells that it
 uses stand in the cluster on the west edge and at two groups along the
 96 µm row.
 
+![Release 2.0](doc/layout_7200_b0.png)
+
+Release 2.0 in the same slot (run 15d, `make b0-picture`): the same
+macro row, ring band, pins and grid, with its own placement and tree and
+the eight register-file clock gates in the macro pairs' channels.
+
 ## Status
 
 RTL freeze is declared at commit `7ce48a1`. Later RTL changes need a
@@ -44,6 +52,32 @@ reason from a report, a review or a failing test. A second review of the
 plan changed the RTL in three places (the snoop state, the request
 promise and the slot free at RspIWb, run 08), and the outline stayed as
 frozen.
+
+**Release 2.0** is the grade's full-layer revision, level
+`home_agent_7200_b0` (`signoff/home_agent_7200_b0.toml`, targets in
+`b0/b0.mk` and `b0/verify.mk`, run 15, `runs/r15_release_2_0.rst`). Its
+sources are release 1.3's patched copy with `b0/rtl.patch`, which clocks
+each register-file port through its own gate, open only in the cycles
+whose enable is 1. Its function is release 1.3's: the locked bench passes
+unchanged at 900 MHz with release 1.3's figures, a macro model that
+fails any access with its clock gated off (`tb/ha_gate_check.sv`) runs in
+every bench and gate-level run, and a lockstep simulation against release
+1.3's sources found every output equal in every cycle of the 12 bench
+runs (10,469,178 comparisons, `make b0-lockstep`), because the
+equivalence checker cannot take a gated clock as a macro port's enable
+(`tools/README.rst`). The checker proves release 2.0's netlists equal to
+its own sources. The layout is the grade's flow with
+`flow/settings_b0.tcl`: the gates hang in the pairs' channels, higher in
+the tree to keep the macros' clock arrival, and hold repair may use the
+library's hold buffers. `signoff run signoff/home_agent_7200_b0.toml
+--record` gave `SIGNOFF PASS home_agent_7200_b0: 30 passed`, with the
+five seeded faults of the change caught and every own check passing (run
+15d, commit `de9c09b`): 47.21 mW on the workload against 75.11, 70,390
+logic cells and 10,426.7 µm² against 73,073 and 10,701.1, setup +44.1 ps
+and hold +9.0 ps. The hold cells, 3,067 and 210.3 µm² against release
+1.2's 3,899 and 347.1 µm², miss the bound of 2,789 and 196.5 µm² that
+the hold-cell trial on release 1.2's layout set, after three attempts,
+and stand open in `signoff/pending`.
 
 **Release 1.3** is a metal-only ECO of release 1.2's 900 MHz grade, level
 `home_agent_7200_eco`: the ID reads version 2 (`0x48410230`) and CONTROL
@@ -260,22 +294,19 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the bench and mutants through the sign-off command, the
-release 1.1 bench on the patched copy, synthesis and placement with the
-floorplan check, the equivalence proof of the placed netlist, the tree
-stage's checks (equivalence, feed-through and scan shift of its netlist)
-and the early sign-off run; then for the 900 MHz grade its bench at
-900 MHz, synthesis and placement with the floorplan check, the
-equivalence proof of its placed netlist and its early run; then for
-release 1.3 its patched bench at 900 MHz, the counter wrap from its own
-top, the patched synthesis with its equivalence proof, and that
-netlist placed with the grade's settings for its early run. It ends
-with one line `ci: N passed, N failed`. On a clean clone of commit
-`e6d8fa4` with an empty HOME it gave `ci: 14 passed, 0 failed` in 20
-minutes (1,181 s) on 15 cores beside four DRC draws, and on `e7bd3d3`
-the same in 28 minutes (1,693 s) beside a `make signoff` run and a
-sign-off run with `--release`; the release 1.3 steps take about 7 to 9
-minutes of it.
+It writes the shared sources first, then runs four groups of steps side
+by side, one a level, each step in order and logged under `build/ci/`:
+the bench and mutants through the sign-off command, the release 1.1
+bench on the patched copy, synthesis and placement with the floorplan
+check, the equivalence proof of the placed netlist, the tree stage's
+checks and the early sign-off run; for the 900 MHz grade its bench at
+900 MHz, placement with the floorplan check, the equivalence proof of its
+placed netlist and its early run; for release 1.3 its patched bench, the
+counter wrap from its own top, the patched synthesis with its
+equivalence proof and its early run; for release 2.0 its bench at 900
+MHz with the gate check, its synthesis with its equivalence proof, the
+lockstep run against release 1.3's sources and its early run. It ends
+with one line `ci: N passed, N failed of 18 steps in S s`.
 
 | target | what it does |
 |---|---|
@@ -284,7 +315,7 @@ minutes of it.
 | `make groute` | global route and the congestion report |
 | `make final` | clock trees, routing, ECO and the GDS on the seven-layer stack |
 | `make equiv` | equivalence of the placed netlist with the RTL |
-| `make signoff` | everything from a clean checkout, then the whole sign-off run and the own checks, for release 1.0, for the ECO of release 1.1, for the 900 MHz grade and for its ECO, release 1.3 |
+| `make signoff` | every layout from a clean checkout, then the whole sign-off run and the own checks of release 1.0, release 1.1, the 900 MHz grade, release 1.3 and release 2.0 (recorded), one sign-off run at a time with the last level's checks beside it, peak memory in `build/signoff-usage.txt` |
 | `make eco-final` | the release 1.1 ECO: patched sources, their synthesis, `eco/layout.tcl` on the 1.0 database and the GDS, in `build/eco/` |
 | `make eco-signoff` | sign-off of the ECO layout, its equivalence with the patched RTL and the own checks on it |
 | `make eco-bench` | the patched bench through the sign-off command (in CI) |
@@ -294,12 +325,16 @@ minutes of it.
 | `make g7200-final` | the 900 MHz grade from synthesis to GDS in `build/g7200/` (`make g7200-place`, `g7200-route` and the rest stop earlier) |
 | `make g7200-signoff` | the grade's sign-off run, the equivalence of its routed netlist with release 1.1's sources, its own checks and the drop at the worst bump offset |
 | `make g7200-bench`, `g7200-early`, `g7200-equiv` | the grade's bench at 900 MHz, its early run and the equivalence of its placed netlist (in CI) |
-| `make g7200-drc-draws`, `g7200-compare`, `g7200-picture` | four more DRC window draws and their union, the figure table of releases 1.1, 1.2 and 1.3, the picture |
+| `make g7200-drc-draws`, `g7200-picture` | four more DRC window draws and their union, the picture |
 | `make e7200-final` | release 1.3: the patched copy and its synthesis, the ECO stage on the grade's routed database (after its fingerprint check) and both modes' timing, the GDS, in `build/e7200/` |
 | `make e7200-signoff` | release 1.3's recorded sign-off run, the two-step equivalence, its own checks (the scan chains against release 1.2's among them) and the drop at the worst bump offset |
 | `make e7200-bench`, `e7200-wrap`, `e7200-equiv`, `e7200-early` | the patched bench at 900 MHz, the counter wrap from its own top, the patched synthesis's equivalence and its early run (in CI) |
 | `make e7200-fingerprint-test`, `e7200-paths`, `e7200-drc-draws`, `e7200-picture` | the start check on a start with one cell moved, slack at the changed loads before and after, DRC draws until every changed window is drawn, the picture of the change |
-| `make views` | the hand-off views of release 1.1, of the grade and of release 1.3 by mode and corner, read back and compared with the block at every port, with the grid and drop report and a manifest, into `build/views/`, `build/views-7200/` and `build/views-7200-eco/` (after `make signoff`) |
+| `make b0-final` | release 2.0: release 1.3's copy with `b0/rtl.patch`, its synthesis and the grade's flow with `flow/settings_b0.tcl` to GDS, in `build/b0/` |
+| `make b0-signoff` | release 2.0's recorded sign-off run, the equivalence of its routed netlist, the lockstep run against release 1.3, its own checks (the hold-cell bound among them) and the drop at the worst bump offset |
+| `make b0-bench`, `b0-equiv`, `b0-lockstep`, `b0-early` | release 2.0's bench with the gate check, its synthesis's equivalence, the lockstep run and its early run (in CI) |
+| `make b0-lockstep-test`, `b0-gate-check-test`, `b0-hold-bound-test`, `b0-compare`, `b0-picture` | the lockstep and the gate check each on a faulty copy, the hold bound on release 1.2's layout, the figure table of releases 1.1 to 2.0, the picture |
+| `make views` | the hand-off views of release 1.1, of the grade and of releases 1.3 and 2.0 by mode and corner, read back and compared with the block at every port, with the grid and drop report and a manifest, into `build/views/`, `build/views-7200/`, `build/views-7200-eco/` and `build/views-7200-b0/` (after `make signoff`) |
 | `make release-picture` | the README's picture of the released layout |
 | `make model` | the Murphi models (outside CI) |
 
