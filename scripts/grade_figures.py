@@ -55,11 +55,11 @@ def main():
 
     rows = [["figure", "unit"] + [f"run {index + 1}" for index in range(len(args.run))],
             ["hold cells", ""], ["hold cell area", "µm²"],
-            ["register-file clock arrival, SS", "ps"], ["register-file clock arrival, FF", "ps"],
-            ["register-file clock toggles, share of uclk", ""]]
+            ["register-file clock arrival at SS", "ps"], ["register-file clock arrival at FF", "ps"],
+            ["register-file clock toggles per uclk toggle", ""]]
     for def_file, slow, fast, activity in args.run:
         count, area = hold_cells(def_file, args.lef)
-        rows[1].append(f"{int(count):,}")
+        rows[1].append(count)
         rows[2].append(f"{float(area):.1f}")
         rows[3].append(arrivals(slow))
         rows[4].append(arrivals(fast))
