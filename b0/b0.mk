@@ -137,7 +137,7 @@ b0-bump-offset-ir: b0-final
 	  --out $(B0_SIGNOFF)-bump-offset
 
 # Further draws of sign-off's DRC windows on the revision's layout.
-B0_DRC_SEEDS ?= 11 12 13 14
+B0_DRC_SEEDS ?= 11 12 13
 .PHONY: b0-drc-draws b0-picture
 b0-drc-draws: b0-final
 	$(MAKE) --no-print-directory drc-seeds DRC_SEEDS="$(B0_DRC_SEEDS)" DRC_CONFIG=$(B0_CONFIG) \

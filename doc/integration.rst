@@ -552,3 +552,58 @@ The FREEZE flop keeps its place in its chain (chain 13, flop 166), so
 the chains hold the same 13,631 flops in the same order as release
 1.2's. The 54 groups not named above are untouched. A later change can
 still use every cell of them and the unused cells of the 8.
+
+Release 2.0
+-----------
+
+``home_agent_7200_b0`` is the grade's full-layer revision: release 1.3's
+function, cycle for cycle at every port, with each register-file port
+clocked only in the cycles that use it and the library's hold buffers in
+hold repair (run 15, ``runs/r15_release_2_0.rst``). The chip sees the
+same die, pins and pin order (sign-off's ``frozen`` check against release
+1.2's routed DEF), the same bump array and rule, the same register map
+as release 1.3 (ID ``0x48410230``, CONTROL with FREEZE), the same clocks,
+resets, scan ports and 18 chains. ``make views`` writes its views into
+``build/views-7200-b0/`` with the same files and names as the grade's.
+
+What differs for the chip:
+
+- Power on the workload at 900 MHz is 47.21 mW, against 75.11 mW in
+  releases 1.2 and 1.3, for the chip's power budget. The register files'
+  share falls from 55.95 to 28.72 mW (the specification's 2 mW a macro
+  included), and the clock network, registers and logic stay within
+  0.7 mW of release 1.2's. The register files' view is typical only, so
+  these are estimates, as before.
+- The grid and bumps are release 1.2's. Sign-off's drop at that power is
+  1.27% (8.9 mV) on the worse rail at the nominal bump offset and 1.43%
+  (10.0 mV) at the worst offset of the rule
+  (``signoff/home_agent_7200_b0_bump_offset.toml``).
+- The hold slack that the block keeps behind its pins at FF, without a
+  driving cell and with 5 fF loads, in ps (``port_margins_MODE_FF.txt``
+  of release 2.0's views), inputs / outputs, against release 1.2's:
+
+  =========  =============  =============
+  ports      release 1.2    release 2.0
+  =========  =============  =============
+  ``fab_``   16.9 / 50.4    18.2 / 41.3
+  ``mc_``    7.0 / 44.9     21.2 / 42.9
+  ``snp_``   5.0 / 41.0     9.3 / 37.4
+  ``ring_``  14.9 / 33.3    9.0 / 86.5
+  ``scan_``  4.6 / 67.5     20.2 / 52.1
+  =========  =============  =============
+
+  The ``scan_`` row is the shift mode's. The least is 9.0 ps behind the
+  ``ring_`` inputs and 9.3 ps behind the ``snp_`` inputs, so a chip that
+  times hold 4 to 6 ps worse flat than with the block alone keeps a
+  margin at every input. The views' port arcs agree with the block
+  within 2 ps optimistic at every port (largest difference -2.56 ps,
+  pessimistic, ``mc_wdat_ready`` in shift at SS).
+- The register files are clocked 12 to 18 ps later at SS and 1 to 8 ps
+  later at FF than in release 1.2. This stays inside the block.
+- The spare groups are release 1.2's 62 groups on the same grid, each
+  with the same cells (``runs/spare_cells_7200_b0.csv``), all of them
+  unused, so release 2.0 can take metal-only changes as release 1.2 did.
+  Their places within a group follow release 2.0's own placement.
+- Release 2.0's layout is its own: a metal-only change made for release
+  1.3 does not apply to it.
+

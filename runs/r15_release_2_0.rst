@@ -200,6 +200,56 @@ and M7 29.7% of the tracks, and 62 spare groups on release 1.2's grid
 points with release 1.2's cells. The hold-cell bound reads open, as
 listed.
 
+Clean checkout
+--------------
+
+``make signoff`` on a clean clone of commit ``de9c09b`` with an empty
+build folder, with nothing else on the machine (run 15e), built the five
+layouts, each byte for byte equal to the working ones (release 1.3's
+start equal to its fingerprint), then ran the five sign-off runs one at
+a time with each level's own checks beside the next run. It exited 0
+after 13,710 s (3 h 48 min) with a peak of 27.6 GB for its whole
+process tree and 24.5 GB in the build folder
+(``build/signoff-usage.txt``):
+
+=======================  ========  ==========  ============================================
+part                     time      peak        verdict
+=======================  ========  ==========  ============================================
+release 1.0 sign-off     2,247 s   25.8 GB     SIGNOFF PASS home_agent: 29 passed
+release 1.0 checks       384 s     1.8 GB      pass
+release 1.1 sign-off     1,881 s   26.3 GB     SIGNOFF PASS home_agent_eco: 30 passed
+release 1.1 checks       1,205 s   5.6 GB      pass (equivalence, checks, bump offset)
+release 1.2 sign-off     2,343 s   23.3 GB     SIGNOFF PASS home_agent_7200: 30 passed
+release 1.2 checks       1,279 s   6.7 GB      pass
+release 1.3 sign-off     2,406 s   25.6 GB     SIGNOFF PASS home_agent_7200_eco: 31 passed
+release 1.3 checks       1,371 s   7.0 GB      pass
+release 2.0 sign-off     2,453 s   25.6 GB     SIGNOFF PASS home_agent_7200_b0: 30 passed
+release 2.0 checks       1,349 s   7.1 GB      pass, the hold-cell bound open as listed
+=======================  ========  ==========  ============================================
+
+A sign-off run peaks at 23 to 26 GB, so two side by side would pass the
+machine's 47 GB, which is how two runs of run 14's ``make signoff`` were
+lost. Releases 1.0 to 1.3 stayed within their records. Release 2.0's
+run wrote its record again. Its checks gave the lockstep's 12 runs equal
+(10,469,178 comparisons), the routed netlist equal to its sources, and a
+drop of 1.43% (10.0 mV) on the worse rail at the worst bump offset.
+
+Release run, views and CI
+-------------------------
+
+- ``signoff run signoff/home_agent_7200_b0.toml --release`` on the same
+  layout in the working checkout (its DEF byte for byte the clean
+  checkout's), run 15f: ``SIGNOFF PASS home_agent_7200_b0: 31 passed; not applicable: antenna, rebuilt, levels``.
+- Release 2.0's views (``make view-files`` with release 2.0's folders,
+  run 15g): 36 files in ``build/views-7200-b0``, LEF, five Liberty views
+  and three SPEF read back (pass), port arcs against the block at every
+  port: PASS, largest difference -2.56 ps (pessimistic, ``mc_wdat_ready``
+  in shift at SS), largest optimism +0.01 ps.
+- CI on a clean clone of ``1cb905b`` (the scripts of ``de9c09b``) with an
+  empty HOME: ``ci: 18 passed, 0 failed of 18 steps in 1183 s``, beside
+  the release run, the views and the DRC draws.
+- DRC draws (run 15h): four draws of 52 windows (the recorded run's and seeds 11 to 13, ``make b0-drc-draws``) found no violation each and drew 150 of the 260 windows together (57.7%); 32 of the 110 never drawn lie on the register-file row (``runs/drc_windows_7200_b0.csv``).
+
 Power by class
 --------------
 

@@ -53,6 +53,10 @@ run  what                          commit    stage         WNS        TNS     ho
 15b  2.0 clock-tree trials t1-t3   partial   tree stage    +6-+29     0       +14.1 ps   n/a         n/a  n/a
 15c  2.0 hold attempts a2, a3      partial   routed, flow  +29-+36    0       +10-+11    0           0    n/a
 15d  release 2.0, recorded         de9c09b   SIGNOFF PASS  +44.1 ps   0       +9.0 ps    0           0    10,427 µm²
+15e  make signoff, five levels     de9c09b   SIGNOFF PASS  +44.1 ps   0       +9.0 ps    0           0    10,427 µm²
+15f  release 2.0, --release run    de9c09b   SIGNOFF PASS  +44.1 ps   0       +9.0 ps    0           0    10,427 µm²
+15g  release 2.0, views            de9c09b   views         n/a        n/a     n/a        n/a         n/a  n/a
+15h  release 2.0, DRC draws        de9c09b   drc only      n/a        n/a     n/a        n/a         0    n/a
 ===  ============================  ========  ============  =========  ======  =========  ==========  ===  ==============
 
 \* synthesis's own estimate before placement and repair, not a placed
@@ -79,6 +83,10 @@ release 2.0 (``home_agent_7200_b0``): 15a the hold-cell trial on release
 1.2's netlist that sets the hold bound, 15b the clock-tree trials of the
 gated macro clocks (t2 and t3 at four threads, their arrivals only), 15c
 the hold attempts that missed the bound, with the flow's own figures.
+15e is the clean checkout's ``make signoff``: every level's run passed
+in one go, one run at a time, in 13,710 s with a peak of 27.6 GB.
+15f is release 2.0's release run, 15g its views and 15h three more DRC
+draws beside the recorded run's.
 
 Records: r01_trial_synthesis.rst, r02_first_placement.rst,
 r03_placement_48_entries.rst, r04_mutants_and_coverage.rst,

@@ -77,7 +77,21 @@ logic cells and 10,426.7 µm² against 73,073 and 10,701.1, setup +44.1 ps
 and hold +9.0 ps. The hold cells, 3,067 and 210.3 µm² against release
 1.2's 3,899 and 347.1 µm², miss the bound of 2,789 and 196.5 µm² that
 the hold-cell trial on release 1.2's layout set, after three attempts,
-and stand open in `signoff/pending`.
+and stand open in `signoff/pending`. Release 2.0 is built from commit
+`de9c09b`; later commits change documents and records only. From a
+clean clone of it with an empty build folder and nothing else on the
+machine, `make signoff` built the five layouts (each byte for byte equal
+to the working ones) and gave SIGNOFF PASS on `home_agent` (29 passed),
+`home_agent_eco` (30), `home_agent_7200` (30), `home_agent_7200_eco`
+(31) and `home_agent_7200_b0` (30, recorded), with every own check of
+each level passing, and exited 0 in one go after 3 h 48 min (13,710 s)
+with a peak of 27.6 GB (run 15e). Release 2.0's drop at the worst bump
+offset is 1.43%. `signoff run signoff/home_agent_7200_b0.toml --release`
+gave `SIGNOFF PASS home_agent_7200_b0: 31 passed` on the same layout in
+the working checkout (run 15f), and release 2.0's views were written,
+read back and compared with the block at every port (PASS, run 15g).
+CI passed (below). Release 2.0 is signed off, with the hold-cell bound
+open.
 
 **Release 1.3** is a metal-only ECO of release 1.2's 900 MHz grade, level
 `home_agent_7200_eco`: the ID reads version 2 (`0x48410230`) and CONTROL
@@ -193,7 +207,13 @@ proof did not end in 780 s. Sign-off's DRC draws
 (52 of 260 windows each, the recorded run's and seeds 11 to 28) found no
 violation and drew 66 of the 67 windows that hold a changed wire; one,
 c3r5 (29.4 to 39.1 µm across, 47.7 to 57.2 µm up), was never drawn in
-19 draws (`runs/drc_changed_windows_7200_eco.csv`).
+19 draws (`runs/drc_changed_windows_7200_eco.csv`). For release 2.0: the
+hold cells miss the trial's bound (above); the equivalence checker cannot
+take a gated clock as a macro port's enable, so function against release
+1.3 is shown by the lockstep simulation, which runs in the simulator on
+the RTL and not in sign-off's bench; the block keeps 9.0 ps of hold
+behind its `ring_` inputs at FF, against 14.9 ps in release 1.2; the
+register files are clocked 12 to 18 ps later at SS than in release 1.2.
 
 The views' 2.74 ps optimism at the grade's `fab_wdat_valid` is found and
 mended: the timing model writer drops paths through a full adder's
@@ -276,8 +296,33 @@ run, in the clean checkout of commit `213d4d9`):
 | Liberty views against the block | within 2 ps optimistic | every port; largest difference -0.94 ps, largest optimism +0.01 ps | `make views` |
 | bench coverage, mutants | 90%; 85% and 70% | 99.82%, 99.76%; 93.3%, 95.0% | run 14f |
 
-`runs/grade_comparison.rst` sets release 1.1's, 1.2's and 1.3's sign-off
-figures side by side. `runs/runs.rst` keeps every run with its figures,
+Release 2.0, `home_agent_7200_b0` (run 15d is its recorded sign-off
+run on commit `de9c09b`, run 15e the clean checkout's `make signoff`):
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| function | release 1.3's, cycle for cycle at every port | the locked bench passes unchanged at `+period_ns=1.111` with release 1.3's figures; lockstep with release 1.3's sources over the 12 runs: 10,469,178 comparisons equal | run 15e, `make b0-lockstep` |
+| register-file gates | no access with its clock gated off | the gate check passes in every bench and gate-level run; it fails on a gate closed a cycle early | run 15e, `make b0-gate-check-test` |
+| seeded faults in the change | each caught | 5 of 5 (gate enables tied off, a late enable, clocks swapped, a wrong enable) | run 15e, sign-off's `faults` |
+| equivalence with its own sources | equal | synthesized and routed netlists proved equal | `make b0-equiv`, `make b0-equiv-final` |
+| same slot | pins, pin order, outline of release 1.2 | 0 changes (ports too) | run 15e (`frozen`) |
+| power, workload at 900 MHz (goal) | at most 60 mW | 47.21 mW (estimate: typical-only register-file view); register files 28.72 mW against 55.95 | run 15e |
+| logic instances, cell area (goals) | below 73,073 and 10,701.1 µm² | 70,390 and 10,426.7 µm² | run 15e |
+| hold cells (bound of the trial) | at most 2,789 and 196.5 µm² | 3,067 and 210.3 µm², open in `signoff/pending` (release 1.2: 3,899 and 347.1 µm²) | `make b0-hold-bound`, run 15 |
+| uclk setup, SS | 1.111 ns | slack +44.1 ps (func), +772.2 ps (shift) | run 15e |
+| hold, SS and FF, both modes | ≥ 0 | +9.0 ps (FF), +31.8 ps (SS) | run 15e |
+| register-file clock arrival | within a few ps of release 1.2's | 12 to 18 ps later at SS, 1 to 8 ps later at FF | run 15, `scripts/macro_clocks.tcl` |
+| SLVT share | at most 25% | 2.7% | `make b0-checks` |
+| grid share of M6, M7 | at most 20%, 30% | 19.1%, 29.7% | `make b0-checks` |
+| static IR drop at 47.21 mW | at most 3% per rail | 1.27% (8.9 mV) at the nominal bump offset, 1.43% (10.0 mV) at the worst offset allowed | run 15e, `make b0-bump-offset-ir` |
+| spare cells | release 1.2's 62 groups on its grid | 62 groups, 682 cells, 62 scan flops on the chains | `make b0-checks` |
+| DRC, LVS, routing | no violation | 0, pass, 0 | run 15e |
+| Liberty views against the block | within 2 ps optimistic | every port; largest difference -2.56 ps (pessimistic), largest optimism +0.01 ps | `make views` |
+| bench coverage, mutants | 90%; 85% and 70% | 99.82%, 99.76%; 93.3%, 95.0% | run 15e |
+
+`runs/grade_comparison.rst` sets release 1.1's, 1.2's, 1.3's and 2.0's
+sign-off figures side by side, with power by class, hold cells and the
+register-file clocks (`make b0-compare`). `runs/runs.rst` keeps every run with its figures,
 and each record says what was run and what was not.
 
 ## Using the repository
@@ -306,7 +351,12 @@ counter wrap from its own top, the patched synthesis with its
 equivalence proof and its early run; for release 2.0 its bench at 900
 MHz with the gate check, its synthesis with its equivalence proof, the
 lockstep run against release 1.3's sources and its early run. It ends
-with one line `ci: N passed, N failed of 18 steps in S s`.
+with one line `ci: N passed, N failed of 18 steps in S s`. On a clean
+clone of commit `1cb905b` (the scripts of `de9c09b`) with an empty HOME
+it gave `ci: 18 passed, 0 failed of 18 steps in 1183 s` (20 minutes with
+the package step) on 15 cores, beside a sign-off run with `--release`,
+release 2.0's views and three DRC draws; the block's group, with the
+mutants and its early run, is the longest.
 
 | target | what it does |
 |---|---|
