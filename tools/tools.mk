@@ -34,12 +34,14 @@ SLOW_LIBS = $(foreach vt,LVT RVT SLVT, \
   $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
-MACRO_LIBS = $(ASAP7_LIBS)/fakeregfile_128x64.lib
+# The register-file macros that a level instantiates.
+MACRO_NAMES ?= fakeregfile_128x64
+MACRO_LIBS = $(foreach name,$(MACRO_NAMES),$(ASAP7_LIBS)/$(name).lib)
 SYNTH_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 
 SYNTH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
+  $(foreach name,$(MACRO_NAMES),$(ASAP7_DIR)/lef/$(name).lef)
 
 # CONTENT STAMPS
 # A stage reruns when the sha256 over its input files and option words
