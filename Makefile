@@ -21,6 +21,8 @@ include flow/grade_7200.mk
 include eco/eco_7200.mk
 include b0/b0.mk
 include b0/verify.mk
+include e80/e80.mk
+include e80/verify.mk
 
 SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml

@@ -11,6 +11,8 @@ PNR_SETTINGS ?=
 # Files that the settings file sources in turn, so that a stage reruns when
 # they change.
 PNR_SETTINGS_DEPS ?=
+# The floorplan stage's script: a level with an outline of its own has its own.
+PNR_FLOORPLAN ?= flow/floorplan.tcl
 PNR_HOOKS    ?= tools/hooks
 PNR_LOGS      = $(PNR_DIR)/logs
 
@@ -69,8 +71,8 @@ stack:
 .PHONY: floorplan
 floorplan: stack
 	$(call pnr_stage,2_floorplan, \
-	  $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(PNR_NETLIST) $(PNR_SDC), \
-	  flow/floorplan.tcl, $(PNR_DIR)/2_floorplan.odb)
+	  $(FLOW_COMMON) $(PNR_FLOORPLAN) flow/scan_swap.tcl flow/pdn.tcl $(PNR_NETLIST) $(PNR_SDC), \
+	  $(PNR_FLOORPLAN), $(PNR_DIR)/2_floorplan.odb)
 
 # PLACEMENT
 .PHONY: place place-global

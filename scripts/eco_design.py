@@ -20,6 +20,14 @@ def main():
                         help="sets a clock's period and target")
     parser.add_argument("--bench-file", action="append", default=[], metavar="OLD=NEW",
                         help="a bench file of the project in place of one of the copy's")
+    parser.add_argument("--add-file", action="append", default=[], metavar="AFTER=NEW",
+                        help="a source file of the copy that the design gains, after another")
+    parser.add_argument("--add-bench-file", action="append", default=[], metavar="AFTER=NEW",
+                        help="a bench file of the project that the bench gains, after one of its files (a project file, as in --bench-file)")
+    parser.add_argument("--add-run", action="append", default=[], metavar="PLUSARGS",
+                        help="a bench run that the level gains, before the common --plusarg")
+    parser.add_argument("--macro", action="append", default=[],
+                        help="a macro that the design gains")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -40,11 +48,25 @@ def main():
         if moved(old) not in bench["files"] or not os.path.exists(new):
             sys.exit(f"eco_design: no bench file {old} to replace, or no {new}")
         bench["files"][bench["files"].index(moved(old))] = new
+    for setting in args.add_bench_file:
+        after, _, new = setting.partition("=")
+        if after not in bench["files"] or not os.path.exists(new):
+            sys.exit(f"eco_design: no bench file {after} to add after, or no {new}")
+        bench["files"].insert(bench["files"].index(after) + 1, new)
+    for setting in args.add_file:
+        after, _, new = setting.partition("=")
+        if moved(after) not in design["files"]:
+            sys.exit(f"eco_design: no source file {after} to add after")
+        design["files"].insert(design["files"].index(moved(after)) + 1, moved(new))
     bench["inc"] = [moved(path) for path in bench["inc"]]
     bench["data"] = [moved(path) for path in bench["data"]]
+    bench["plusargs"] = bench["plusargs"] + args.add_run
     if args.plusarg:
         bench["plusargs"] = [" ".join([run] + args.plusarg) for run in bench["plusargs"]]
     design["model"] = moved(design["model"])
+    for macro in args.macro:
+        if macro not in design["macros"]:
+            design["macros"].append(macro)
     for setting in args.period:
         port, _, period = setting.partition("=")
         clocks = [clock for clock in design["clocks"] if clock["port"] == port]
