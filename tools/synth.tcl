@@ -35,6 +35,13 @@ set_keep_registers
 
 set top $::env(SYNTH_TOP)
 read_rtl -top $top -parameter N_ENTRIES=[setting N_ENTRIES 64] -ignore_assertions $::env(RTL_FILES)
+
+# For a trial's figures by unit only, the modules named stay modules of
+# their own, which the released netlists never do.
+set kept_units [setting SYNTH_KEEP_UNITS ""]
+if {$kept_units ne ""} {
+  set_keep_hierarchy $kept_units
+}
 link_design
 
 # Keeps clock gates whose enable synthesis could prove constant.
@@ -62,6 +69,9 @@ write_register_record -flat $out/registers.tsv
 # REPORTS
 report_results
 report_cell_usage -flat > $out/cells.txt
+if {$kept_units ne ""} {
+  report_cell_usage > $out/units.txt
+}
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 20 -digits 1 > $out/paths.txt
 report_checks -path_count 200 -format end -digits 1 > $out/ends.txt

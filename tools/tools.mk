@@ -67,11 +67,13 @@ SYNTH_EFFORT         ?= medium
 SYNTH_LATE_DERATE    ?= 1.10
 SYNTH_LEAK_PRICE     ?= 0.04
 SYNTH_SLVT_LIMIT_PCT ?= 25
+# Modules kept whole, for a trial's figures by unit; none in a release.
+SYNTH_KEEP_UNITS     ?=
 # The functional uclk period in ps for the SDC; empty gives its 1250.
 UCLK_PERIOD          ?=
 
 SYNTH_ENV = SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SDC=$(SDC_FILE) N_ENTRIES=$(N_ENTRIES) \
-  UCLK_PERIOD=$(UCLK_PERIOD) \
+  UCLK_PERIOD=$(UCLK_PERIOD) SYNTH_KEEP_UNITS="$(SYNTH_KEEP_UNITS)" \
   SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) \
   SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_SLVT_LIMIT_PCT=$(SYNTH_SLVT_LIMIT_PCT) \
   SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SYNTH_LEFS="$(strip $(SYNTH_LEFS))" \
@@ -80,7 +82,7 @@ SYNTH_ENV = SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SDC=$(SDC_FILE) N_ENTR
 SYNTH_WORDS = $(shell $(GATESYN) --version 2>/dev/null) top=$(TOP) entries=$(N_ENTRIES) \
   $(if $(UCLK_PERIOD),period=$(UCLK_PERIOD)) \
   effort=$(SYNTH_EFFORT) derate=$(SYNTH_LATE_DERATE) leak=$(SYNTH_LEAK_PRICE) \
-  slvt=$(SYNTH_SLVT_LIMIT_PCT) libs=$(SYNTH_LIBS) rtl=$(RTL_FILES)
+  slvt=$(SYNTH_SLVT_LIMIT_PCT) libs=$(SYNTH_LIBS) rtl=$(RTL_FILES) $(if $(SYNTH_KEEP_UNITS),kept=$(SYNTH_KEEP_UNITS))
 
 SYNTH_STEPS = \
   echo "synthesis of $(TOP) into $(SYNTH_NETLIST)"; \
