@@ -47,15 +47,18 @@ early: place
 
 # The whole sign-off run of every level, each with the project's own checks
 # on the same layout: release 1.0, the ECO of release 1.1 on it, the 900
-# MHz grade, release 1.3 (its metal-only ECO) and release 2.0, whose run is
-# recorded. The layouts are built first, one after the other. A sign-off
-# run peaks at about 26 GB (runs/r15), so two do not fit beside each other
-# on a 47 GB machine: the runs go one at a time, and each level's own
-# checks, which need a few GB, run beside the next level's sign-off run.
+# MHz grade, release 1.3 (its metal-only ECO), release 2.0 and release 3.0,
+# whose run is recorded. The layouts are built first, one after the other.
+# A sign-off run peaks at about 26 GB (runs/r15), so two do not fit beside
+# each other on a 47 GB machine: the runs go one at a time, and each level's
+# own checks, which need a few GB, run beside the next level's sign-off run.
+# The 80-entry derivative's run needs up to about 38 GB, so it waits for
+# the checks before it and runs with nothing beside it.
 # Each part's peak memory and folder size go to build/signoff-usage.txt,
 # and a level's bulky scratch files are removed once its checks are done.
 # Every part runs, and the target fails if any does.
-SIGNOFF_LEVELS = block eco g7200 e7200 b0
+SIGNOFF_LEVELS = block eco g7200 e7200 b0 e80
+SIGNOFF_ALONE  = e80
 SIGNOFF_USAGE  = build/signoff-usage.txt
 MEASURED       = $(PYTHON) scripts/peak_usage.py --out $(SIGNOFF_USAGE)
 # Sign-off's builds and traces inside a finished run folder, which no later
@@ -67,11 +70,13 @@ signoff_run_eco   = $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(SIG
 signoff_run_g7200 = $(SIGNOFF) run $(G7200_CONFIG) -j $(SIGNOFF_CORES) --out $(G7200_SIGNOFF)
 signoff_run_e7200 = $(SIGNOFF) run $(E7200_CONFIG) -j $(SIGNOFF_CORES) $(E7200_RECORD) --out $(E7200_SIGNOFF)
 signoff_run_b0    = $(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_CORES) $(B0_RECORD) --out $(B0_SIGNOFF)
+signoff_run_e80   = $(SIGNOFF) run $(E80_CONFIG) -j $(SIGNOFF_CORES) $(E80_RECORD) --out $(E80_SIGNOFF)
 signoff_out_block = $(SIGNOFF_OUT)-full
 signoff_out_eco   = $(SIGNOFF_OUT)-eco
 signoff_out_g7200 = $(G7200_SIGNOFF)
 signoff_out_e7200 = $(E7200_SIGNOFF)
 signoff_out_b0    = $(B0_SIGNOFF)
+signoff_out_e80   = $(E80_SIGNOFF)
 
 .PHONY: signoff signoff-layouts $(addprefix signoff-checks-,$(SIGNOFF_LEVELS))
 
@@ -85,6 +90,10 @@ signoff:
 	    g7200) run="$(signoff_run_g7200)"; out=$(signoff_out_g7200);; \
 	    e7200) run="$(signoff_run_e7200)"; out=$(signoff_out_e7200);; \
 	    b0)    run="$(signoff_run_b0)"; out=$(signoff_out_b0);; \
+	    e80)   run="$(signoff_run_e80)"; out=$(signoff_out_e80);; \
+	  esac; \
+	  case " $(SIGNOFF_ALONE) " in *" $$level "*) \
+	    if [ -n "$$checks" ]; then wait $$checks || status=1; checks=""; fi;; \
 	  esac; \
 	  $(MEASURED) --name "$$level sign-off" --folder $$out -- $$run > build/signoff-$$level.log 2>&1 || status=1; \
 	  grep -h '^SIGNOFF ' build/signoff-$$level.log || echo "signoff: no verdict for $$level"; \
@@ -106,6 +115,7 @@ signoff-layouts: final
 	$(MAKE) --no-print-directory g7200-final
 	$(MAKE) --no-print-directory e7200-final
 	$(MAKE) --no-print-directory b0-final
+	$(MAKE) --no-print-directory e80-final
 
 # $(1) run folder
 signoff_free = cd $(1) 2>/dev/null && rm -rf $(SIGNOFF_SCRATCH); true
@@ -145,6 +155,13 @@ signoff-checks-b0:
 	$(MAKE) --no-print-directory b0-bump-offset-ir || status=1; \
 	$(call signoff_free,$(signoff_out_b0)); exit $$status
 
+signoff-checks-e80:
+	@status=0; \
+	$(MAKE) --no-print-directory e80-equiv-final || status=1; \
+	$(MAKE) --no-print-directory e80-checks || status=1; \
+	$(MAKE) --no-print-directory e80-bump-offset-ir || status=1; \
+	$(call signoff_free,$(signoff_out_e80)); exit $$status
+
 # CLOCK TREE STAGE CHECKS
 # The tree stage restitches the scan chains, so its netlist is proved equal
 # to the RTL, its chains are shifted and its feed-through traced again.
@@ -161,12 +178,13 @@ tree-checks: cts
 # steps run in order in a group of their own, the four groups side by side,
 # each step logged under build/ci. Every step runs, and the summary counts
 # them, so one failure does not hide the next.
-CI_PREPARE  = stack eco-src g7200-src e7200-src b0-src
+CI_PREPARE  = stack eco-src g7200-src e7200-src b0-src e80-src
 CI_BLOCK    = function eco-bench place equiv tree-checks early
 CI_G7200    = g7200-bench g7200-place g7200-equiv g7200-early
 CI_E7200    = e7200-bench e7200-wrap e7200-equiv e7200-early
 CI_B0       = b0-bench b0-equiv b0-lockstep b0-early
-CI_GROUPS   = block g7200 e7200 b0
+CI_E80      = e80-bench e80-bench-copy-test e80-equiv e80-early
+CI_GROUPS   = block g7200 e7200 b0 e80
 CI_DIR      = build/ci
 CI_CORES   ?= 4
 CI_MAKE     = $(MAKE) --no-print-directory $(addprefix -o ,$(CI_PREPARE)) SIGNOFF_CORES=$(CI_CORES)
@@ -183,7 +201,7 @@ ci:
 	cat $(addprefix $(CI_DIR)/,$(addsuffix .log,$(CI_GROUPS))); \
 	passed=$$(cat $(CI_DIR)/*.result | grep -c ' pass$$'); \
 	failed=$$(cat $(CI_DIR)/*.result | grep -vc ' pass$$'); \
-	expected=$(words $(CI_BLOCK) $(CI_G7200) $(CI_E7200) $(CI_B0)); \
+	expected=$(words $(CI_BLOCK) $(CI_G7200) $(CI_E7200) $(CI_B0) $(CI_E80)); \
 	echo "failed steps: $$(grep -vh ' pass$$' $(CI_DIR)/*.result | cut -d' ' -f1 | tr '\n' ' ')"; \
 	echo "ci: $$passed passed, $$failed failed of $$expected steps in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0 -a $$passed -eq $$expected
@@ -202,6 +220,7 @@ $(eval $(call ci_group,block,$(CI_BLOCK)))
 $(eval $(call ci_group,g7200,$(CI_G7200)))
 $(eval $(call ci_group,e7200,$(CI_E7200)))
 $(eval $(call ci_group,b0,$(CI_B0)))
+$(eval $(call ci_group,e80,$(CI_E80)))
 
 # STAGE ORDER
 floorplan: synth

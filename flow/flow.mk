@@ -13,6 +13,9 @@ PNR_SETTINGS ?=
 PNR_SETTINGS_DEPS ?=
 # The floorplan stage's script: a level with an outline of its own has its own.
 PNR_FLOORPLAN ?= flow/floorplan.tcl
+# The macro masters and groups that the placement stage's floorplan check
+# expects, where they differ from release 1.0's.
+CHECK_FLOORPLAN_ARGS ?=
 PNR_HOOKS    ?= tools/hooks
 PNR_LOGS      = $(PNR_DIR)/logs
 
@@ -85,8 +88,8 @@ place: place-global
 	$(call pnr_stage,4_place, \
 	  $(FLOW_COMMON) flow/detail_place.tcl flow/spares.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_place_gp.odb $(PNR_SDC), \
 	  flow/detail_place.tcl, $(PNR_DIR)/4_place.def)
-	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/4_place.def --settings flow/settings.tcl \
-	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --stack $(STACK_DIR)
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/4_place.def --settings flow/settings.tcl $(PNR_SETTINGS) \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --stack $(STACK_DIR) $(CHECK_FLOORPLAN_ARGS)
 	$(PYTHON) scripts/grid_share.py --def $(PNR_DIR)/4_place.def
 
 # GLOBAL ROUTE

@@ -19,7 +19,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m67_cut_pitch
 # MACRO GRID
 # The core M5 straps cross the macros, whose obstruction ends at M4, and drop
 # onto their M4 supply stripes.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master \
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 

@@ -10,6 +10,7 @@ set thread_count  8
 # LIBRARIES
 set vt_flavours   {L R SL}                  ;# LEF tags; Liberty names them LVT, RVT, SLVT
 set macro_master  fakeregfile_128x64
+set macro_masters [list $macro_master]      ;# every register-file master of the level
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
 # CORNERS AND DERATES

@@ -16,8 +16,10 @@ proc liberty_files {corner} {
       lappend files [file join $lib_dir asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_$date$suffix]
     }
   }
-  # The macro has a typical view only, so both corners take it.
-  lappend files [file join $lib_dir $::macro_master.lib]
+  # The macros have a typical view only, so both corners take it.
+  foreach master $::macro_masters {
+    lappend files [file join $lib_dir $master.lib]
+  }
   return $files
 }
 
@@ -35,7 +37,9 @@ proc read_physical_libraries {} {
   foreach flavour $::vt_flavours {
     read_lef [file join $::platform_dir lef asap7sc7p5t_28_${flavour}_1x_220121a.lef]
   }
-  read_lef [file join $::platform_dir lef $::macro_master.lef]
+  foreach master $::macro_masters {
+    read_lef [file join $::platform_dir lef $master.lef]
+  }
 }
 
 # CONSTRAINTS
@@ -88,9 +92,11 @@ proc set_parasitics_model {} {
 proc set_derates {} {
   set_timing_derate -early [expr {1.0 - $::ocv_derate}]
   set_timing_derate -late [expr {1.0 + $::ocv_derate}]
-  set macro_cells [get_lib_cells */$::macro_master]
-  set_timing_derate -cell_delay -early [expr {1.0 - $::macro_derate}] $macro_cells
-  set_timing_derate -cell_delay -late [expr {1.0 + $::macro_derate}] $macro_cells
+  foreach master $::macro_masters {
+    set macro_cells [get_lib_cells */$master]
+    set_timing_derate -cell_delay -early [expr {1.0 - $::macro_derate}] $macro_cells
+    set_timing_derate -cell_delay -late [expr {1.0 + $::macro_derate}] $macro_cells
+  }
 }
 
 proc set_cell_limits {} {
@@ -167,7 +173,7 @@ proc check_supplies {} {
 proc macro_insts {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $::macro_master} {
+    if {[[$inst getMaster] getName] in $::macro_masters} {
       lappend found $inst
     }
   }

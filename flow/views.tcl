@@ -176,7 +176,7 @@ foreach clock [all_clocks] {
   set groups [dict create registers {} "reg. files" {}]
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
-    set group [expr {[string match */$macro_master $cell] ? "reg. files" : "registers"}]
+    set group [expr {[lsearch -exact $macro_masters [file tail $cell]] >= 0 ? "reg. files" : "registers"}]
     dict lappend groups $group [get_property $pin arrival_max_rise]
   }
   dict for {group times} $groups {

@@ -6,7 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
-MACRO_MASTER = "fakeregfile_128x64"
+MACRO_MASTERS = ["fakeregfile_128x64"]
+MACRO_GROUPS = ["u_wd:4", "u_rr:4"]
 SIDE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
 PORT_SIDES = [
     (r"^ring_in_", "west"), (r"^ring_out_", "east"), (r"^fab_", "west"), (r"^(rclk|rrst_n)$", "west"),
@@ -31,17 +32,18 @@ def read_text(path):
 
 # SETTINGS
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in read_text(path).splitlines():
-        match = re.match(r"^\s*set\s+(\w+)\s+([-\d.]+)\s*(;#.*)?$", line)
-        if match:
-            settings[match.group(1)] = float(match.group(2))
+    for path in paths:
+        for line in read_text(path).splitlines():
+            match = re.match(r"^\s*set\s+(\w+)\s+([-\d.]+)\s*(;#.*)?$", line)
+            if match:
+                settings[match.group(1)] = float(match.group(2))
     needed = ["core_margin", "core_width", "core_height", "macro_halo", "ring_band_height",
               "scan_chains_uclk", "scan_chains_rclk"]
     missing = [name for name in needed if name not in settings]
     if missing:
-        raise Unreadable(f"{path} lacks {', '.join(missing)}")
+        raise Unreadable(f"{' '.join(paths)} lack {', '.join(missing)}")
     return settings
 
 
@@ -202,9 +204,12 @@ def check_utilization(design, settings, masters, report):
 
 
 def check_macros(design, settings, masters, report):
-    macros = sorted(((name, c) for name, c in design["components"].items() if c["master"] == MACRO_MASTER),
+    macros = sorted(((name, c) for name, c in design["components"].items() if c["master"] in MACRO_MASTERS),
                     key=lambda item: item[1].get("x", 0))
-    report.check(len(macros) == 8, "macro count", f"{len(macros)} of {MACRO_MASTER}")
+    groups = [(group.split(":")[0], int(group.split(":")[1])) for group in MACRO_GROUPS]
+    expected = sum(size for _, size in groups)
+    report.check(len(macros) == expected, "macro count",
+                 f"{len(macros)} of {', '.join(MACRO_MASTERS)}, expected {expected}")
     if not macros or any(not c["placed"] for _, c in macros):
         report.check(False, "macro placement", "a macro is unplaced")
         return
@@ -228,22 +233,23 @@ def check_macros(design, settings, masters, report):
 
     # MY (FN) then N in each pair, pins facing the channel
     orients = [c["orient"] for _, c in macros]
-    pattern = ["FN", "N"] * 4
+    pattern = ["FN", "N"] * (expected // 2)
     report.check(orients == pattern[:len(orients)], "macro orientation", " ".join(orients))
     channels = [boxes[i + 1][0] - boxes[i][2] for i in range(0, len(boxes) - 1, 2)]
     low, high = CHANNEL_RANGE
     report.check(all(low <= c <= high for c in channels), "pair channels",
                  " ".join(f"{c:.3f}" for c in channels) + f" um (range {low} to {high})")
     names = [name for name, _ in macros]
-    grouped = all(".u_wd." in n for n in names[:4]) and all(".u_rr." in n for n in names[4:])
-    report.check(grouped, "buffer order", "write-data buffer west, read-return buffer east")
+    order = [group for group, size in groups for _ in range(size)]
+    grouped = len(names) == expected and all(f".{group}." in name for group, name in zip(order, names))
+    report.check(grouped, "buffer order", "west to east: " + " ".join(MACRO_GROUPS))
 
     # Halo kept free of cells
     halo = settings["macro_halo"]
     intruders = []
     for name, component in design["components"].items():
         master = masters.get(component["master"])
-        if master is None or not component["placed"] or component["master"] == MACRO_MASTER:
+        if master is None or not component["placed"] or component["master"] in MACRO_MASTERS:
             continue
         box = placed_box(component, masters)
         for macro in boxes:
@@ -435,15 +441,20 @@ def check_scan(design, settings, masters, report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+", help="settings files, later ones override")
+    parser.add_argument("--macro-masters", nargs="+", default=MACRO_MASTERS)
+    parser.add_argument("--macro-groups", nargs="+", default=MACRO_GROUPS,
+                        help="instance name and count of each group of macros, west to east (u_wd:4)")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--stack", required=True)
     args = parser.parse_args()
 
+    MACRO_MASTERS[:] = args.macro_masters
+    MACRO_GROUPS[:] = args.macro_groups
     try:
         settings = read_settings(args.settings)
         lefs = sorted(glob.glob(os.path.join(args.lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
-        lefs.append(os.path.join(args.lef_dir, f"{MACRO_MASTER}.lef"))
+        lefs.extend(os.path.join(args.lef_dir, f"{master}.lef") for master in MACRO_MASTERS)
         masters = read_masters(lefs)
         read_text(os.path.join(args.stack, "asap7_tech_m7.lef"))
         design = read_def(args.def_file)

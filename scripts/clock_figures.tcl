@@ -36,7 +36,7 @@ foreach clock [all_clocks] {
   set groups [dict create registers {} macros {}]
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
-    dict lappend groups [expr {[string match */$::macro_master $cell] ? "macros" : "registers"}] $pin
+    dict lappend groups [expr {[lsearch -exact $::macro_masters [file tail $cell]] >= 0 ? "macros" : "registers"}] $pin
   }
   if {[llength [dict get $groups registers]] == 0} {
     stage_fail "clock_figures: [get_name $clock] reaches no register"

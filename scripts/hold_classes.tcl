@@ -97,7 +97,7 @@ proc classify {iterm start_net} {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
   set pin [[$iterm getMTerm] getName]
-  if {$master eq $::macro_master} {
+  if {$master in $::macro_masters} {
     return "register-file in"
   }
   if {[string match ICG* $master]} {

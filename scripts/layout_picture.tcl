@@ -7,7 +7,9 @@ read_lef [file join $::env(STACK_DIR) asap7_tech_m7.lef]
 foreach flavour {L R SL} {
   read_lef [file join $platform_dir lef asap7sc7p5t_28_${flavour}_1x_220121a.lef]
 }
-read_lef [file join $platform_dir lef fakeregfile_128x64.lef]
+foreach master {fakeregfile_128x64 fakeregfile_64x64} {
+  read_lef [file join $platform_dir lef $master.lef]
+}
 read_def $def_file
 
 # PICTURE

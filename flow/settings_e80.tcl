@@ -1,0 +1,46 @@
+# SETTINGS OF RELEASE 3.0 (home_agent_e80)
+# Sourced after flow/settings.tcl through PNR_SETTINGS. The derivative runs
+# at the block's 800 MHz with release 1.0's grid, and takes release 2.0's
+# settings for spares, port buffers, the Vt plan, the gated register-file
+# clocks and hold repair. Each value differs from release 1.0's for a
+# reason given here and in runs/.
+
+# LIBRARIES
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+
+# FLOORPLAN
+# From the level's first synthesis at 50% utilization (doc/plan.rst).
+set core_width    232.686                   ;# 4,309 sites
+set core_height   145.53                    ;# 539 rows
+
+# PORT BUFFERS
+set port_buffers_at_pins 1
+set port_buffer_cell     BUFx3_ASAP7_75t_L
+
+# SPARE CELLS
+# Release 1.2's density of groups, on a 13 x 8 grid over the larger die;
+# the points on the register-file row are left out.
+set spare_columns     13
+set spare_rows        8
+set spare_group_gates {NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+                       INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L
+                       BUFx2_ASAP7_75t_L}
+set spare_group_flops 1
+set spare_flop        SDFHx1_ASAP7_75t_L
+set spare_tie         TIELOx1_ASAP7_75t_L
+set spare_report      [file join $results_dir spares.csv]
+
+# VT PLAN
+set vt_short_hold   30
+set vt_keep_slack   25
+set vt_plan_stages  {route}
+
+# CLOCK TREE
+# Each register-file port's clock comes through its own gate, hung on the
+# lifted feed of the pair's nearest register leaf with a buffer beside the
+# pins; the second bank's pairs take the first bank's lift.
+set macro_clock_lift   {*.u_wd.* 6 *.u_rr.* 4 *.u_rh.* 4}
+
+# HOLD REPAIR
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+                HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
