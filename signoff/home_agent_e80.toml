@@ -16,6 +16,32 @@ synth = "build/e80/synth/home_agent.v"
 def = "build/e80/pnr/final.def"
 gds = "build/e80/pnr/final.gds"
 
+# FAULTS SEEDED IN THE SECOND BANK
+# The new read-return bank is broken by hand (scripts/faults_e80.py writes
+# the patches of e80/rtl.patch): the bank select inverted, the second
+# bank's read gates shut, its write enable dropped and the slot from the
+# free list cut to 6 bits. Among the bench runs only +test=full fills the
+# buffer past slot 63, so it is the run that catches the last three.
+[[fault]]
+patch = "tests/cases/faults_e80/rr_bank_inverted.patch"
+build = "make e80-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_e80/rh_read_gate_off.patch"
+build = "make e80-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_e80/rh_write_enable_off.patch"
+build = "make e80-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_e80/rr_slot_6_bits.patch"
+build = "make e80-src"
+fails = "bench"
+
 # PLATFORM
 [platform]
 lef = ["build/stack/asap7_tech_m7.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
