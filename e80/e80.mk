@@ -33,7 +33,7 @@ E80_VARS = PNR_DIR=$(E80_PNR_DIR) PNR_NETLIST=$(E80_SYNTH_DIR)/$(TOP).v \
   PNR_SETTINGS=$(E80_SETTINGS) PNR_FLOORPLAN=$(E80_FLOORPLAN) SYNTH_DIR=$(E80_SYNTH_DIR) \
   RTL_FILES="$(E80_RTL)" N_ENTRIES=$(E80_ENTRIES) UCLK_PERIOD=$(E80_PERIOD) \
   MACRO_NAMES="$(E80_MACROS)" POWER_INCLUDE=$(E80_POWER) \
-  CHECK_FLOORPLAN_ARGS="--macro-masters $(E80_MACROS) --macro-groups u_wd:4 u_rr:2 u_rh:2 u_rr:2 u_rh:2"
+  CHECK_FLOORPLAN_ARGS="--macro-masters $(E80_MACROS) --macro-groups u_wd:4 u_rh:1 u_rr:2 u_rh:2 u_rr:2 u_rh:1"
 
 .PHONY: e80-src e80-synth e80-floorplan e80-place e80-groute e80-cts e80-route e80-final e80-bench \
   e80-early e80-equiv e80-equiv-final

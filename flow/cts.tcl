@@ -97,14 +97,16 @@ foreach inst [macro_insts] {
       }
       lappend pins $load
     }
-    # One pair's port: at most two pins, facing each other across a channel.
+    # One port of two macros: at most two pins, no further apart than the
+    # floorplan places a gate's macros (across a pair's channel, or in two
+    # neighbouring pairs where the floorplan pairs the banks of a slice).
     if {[llength $pins] > 2} {
       stage_fail "clock gate [$gate getName] drives [llength $pins] macro pins, more than one pair's port"
     }
     if {[llength $pins] == 2} {
       set apart [expr {abs([[[lindex $pins 0] getBBox] xMin] - [[[lindex $pins 1] getBBox] xMin]) / double($dbu)}]
-      if {$apart > $macro_channel + 2 * $macro_halo} {
-        stage_fail "clock gate [$gate getName] drives pins $apart um apart, not a pair across one channel"
+      if {$apart > $macro_gate_span} {
+        stage_fail "clock gate [$gate getName] drives pins $apart um apart, more than $macro_gate_span um"
       }
     }
     [$gate findITerm CLK] disconnect

@@ -95,9 +95,11 @@ foreach inst [macro_insts] {
 }
 
 # West to east: the write-data buffer in slice order, then the read-return
-# buffer by slice pair, each pair's first bank beside its second. A slice's
-# read data from both banks meets in one mux, so its two banks stand one
-# pair apart.
+# buffer with both banks of a slice in one pair. A slice's read data from
+# both banks meets in one mux and its write data goes to both, all within
+# the pair's channel. Neighbouring pairs stand mirrored, so that the first
+# bank's two macros of a gate meet back to back: second bank, first bank |
+# first bank, second bank.
 set sorted {}
 foreach group {wd:0 rr:0 rr:1} {
   set members [expr {[dict exists $groups $group] ? [dict get $groups $group] : {}}]
@@ -106,9 +108,12 @@ foreach group {wd:0 rr:0 rr:1} {
   }
   dict set sorted $group [lmap entry [lsort -integer -index 0 $members] {lindex $entry 1}]
 }
-set placed_order [concat [dict get $sorted wd:0] \
-  [lrange [dict get $sorted rr:0] 0 1] [lrange [dict get $sorted rr:1] 0 1] \
-  [lrange [dict get $sorted rr:0] 2 3] [lrange [dict get $sorted rr:1] 2 3]]
+set placed_order [dict get $sorted wd:0]
+foreach slice {0 1 2 3} {
+  set first [lindex [dict get $sorted rr:0] $slice]
+  set second [lindex [dict get $sorted rr:1] $slice]
+  lappend placed_order {*}[expr {$slice % 2 == 0 ? [list $second $first] : [list $first $second]}]
+}
 if {[llength [lsort -unique $placed_order]] != 12 || [llength [macro_insts]] != 12} {
   stage_fail "macros are not split into three groups of four"
 }

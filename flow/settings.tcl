@@ -72,6 +72,7 @@ set cap_margin    10
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_gate_span    [expr {$macro_channel + 2 * $macro_halo}]   ;# um between the pins of one gate: a pair's channel
 # Tree levels by which a macro's clock buffer hangs above the nearest
 # register leaf, by instance name. Earlier clocks at the macros trade the
 # setup slack of their input paths for hold at their inputs.

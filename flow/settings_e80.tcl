@@ -40,6 +40,9 @@ set vt_plan_stages  {route}
 # lifted feed of the pair's nearest register leaf with a buffer beside the
 # pins; the second bank's pairs take the first bank's lift.
 set macro_clock_lift   {*.u_wd.* 6 *.u_rr.* 4 *.u_rh.* 4}
+# A slice's two banks share a pair, so a read-return gate drives macros in
+# two neighbouring pairs: back to back (18 um) or at both ends (36 um).
+set macro_gate_span    40.0
 
 # HOLD REPAIR
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

@@ -27,7 +27,7 @@ foreach pair $::env(PATH_GROUPS) {
   set pins {}
   foreach cell [get_cells -quiet $pattern] {
     foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-      if {[get_property [get_property $pin lib_pin] is_register_clock] || [get_name [get_property $pin lib_pin]] ni {D SI}} {
+      if {[get_property $pin name] ne "D"} {
         continue
       }
       lappend pins $pin
