@@ -248,7 +248,8 @@ VIEW_ARC_PESSIMISM ?= 12.0
 
 # make views writes release 1.1's, from the ECO's layout and sign-off run,
 # then the 900 MHz grade's in build/views-7200, release 1.3's in
-# build/views-7200-eco and release 2.0's in build/views-7200-b0.
+# build/views-7200-eco, release 2.0's in build/views-7200-b0 and release
+# 3.0's in build/views-e80.
 # view-files takes any layout folder and its last stage.
 VIEW_STAGE   ?= 8_eco
 VIEW_NAME    ?= $(TOP)
@@ -256,7 +257,7 @@ VIEW_SOURCES ?= signoff/$(TOP).power.toml
 export VIEW_STAGE
 
 .PHONY: views view-files
-views: eco-final g7200-final e7200-final b0-final
+views: eco-final g7200-final e7200-final b0-final e80-final
 	@status=0; \
 	$(MAKE) --no-print-directory view-files PNR_DIR=$(ECO_PNR_DIR) VIEW_STAGE=9_eco \
 	  VIEW_SIGNOFF=$(SIGNOFF_OUT)-eco VIEW_NAME=$(TOP)_eco || status=1; \
@@ -270,6 +271,10 @@ views: eco-final g7200-final e7200-final b0-final
 	$(MAKE) --no-print-directory view-files PNR_DIR=$(B0_PNR_DIR) PNR_SETTINGS=$(B0_SETTINGS) \
 	  VIEWS_DIR=build/views-7200-b0 CHECKS_DIR=$(B0_DIR)/checks VIEW_SIGNOFF=$(B0_SIGNOFF) \
 	  VIEW_NAME=$(TOP)_7200_b0 VIEW_SOURCES=signoff/$(TOP)_7200.power.toml || status=1; \
+	$(MAKE) --no-print-directory view-files PNR_DIR=$(E80_PNR_DIR) PNR_SETTINGS=$(E80_SETTINGS) \
+	  VIEWS_DIR=build/views-e80 CHECKS_DIR=$(E80_DIR)/checks VIEW_SIGNOFF=$(E80_SIGNOFF) \
+	  VIEW_NAME=$(TOP)_e80 VIEW_SOURCES=$(E80_POWER) MACRO_NAMES="$(E80_MACROS)" \
+	  CHECK_MODELS="$(E80_CHECK_MODELS)" || status=1; \
 	exit $$status
 
 view-files:
@@ -291,11 +296,12 @@ view-files:
 	  || { tail -20 $(VIEWS_DIR)/scan_shift.log; exit 1; }
 	{ echo "# chain, place from scan_in, flop (scripts/scan_shift.py on $(TOP).v)"; \
 	  cat $(CHECKS_DIR)/views_scan/chains.txt; } > $(VIEWS_DIR)/$(TOP).scan_chains.txt
-	$(PYTHON) scripts/grid_ir_report.py --def $(PNR_DIR)/final.def --signoff $(VIEW_SIGNOFF) \
+	$(PYTHON) scripts/grid_ir_report.py --def $(PNR_DIR)/final.def --signoff $(VIEW_SIGNOFF) --macro $(MACRO_NAMES) \
 	  --sources $(VIEW_SOURCES) --record runs/signoff.csv --name $(VIEW_NAME) > $(VIEWS_DIR)/grid_ir.txt \
 	  || { cat $(VIEWS_DIR)/grid_ir.txt; exit 1; }
 	@for kind in lef liberty spef; do \
 	  READBACK_KIND=$$kind VIEWS_DIR=$(VIEWS_DIR) STACK_DIR=$(STACK_DIR) FLOW_HOME=$(FLOW_HOME) \
+	  READBACK_MACROS="$(MACRO_NAMES)" \
 	    $(PNR) scripts/views_readback.tcl > $(VIEWS_DIR)/readback_$$kind.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/readback_$$kind.log; exit 1; }; \
 	done

@@ -129,7 +129,8 @@ eco: route
 # The stream follows whichever stage wrote final.def last: gds streams the
 # routed layout, final the ECO's.
 PYTHON_EXE ?= /opt/eda/bin/python3
-GDS_INPUTS = scripts/stream_gds.py scripts/check_gds_layers.py $(STACK_FILES) $(PNR_DIR)/final.def
+GDS_INPUTS = scripts/stream_gds.py scripts/check_gds_layers.py $(STACK_FILES) $(PNR_DIR)/final.def \
+  $(foreach name,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
 
 define gds_stream
 	@digest=$$(sha256sum $(GDS_INPUTS) | cut -c1-64 | sha256sum | cut -c1-64); \
@@ -140,6 +141,7 @@ define gds_stream
 	  rm -f $$stamp; start=$$(date +%s); \
 	  $(PYTHON_EXE) scripts/stream_gds.py --def $(PNR_DIR)/final.def --stack $(STACK_DIR) \
 	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef --gds-dir $(FLOW_HOME)/platforms/asap7/gds \
+	    $(addprefix --macro ,$(MACRO_NAMES)) \
 	    --out $(PNR_DIR)/final.gds > $(PNR_LOGS)/final_gds.log 2>&1 \
 	    || { tail -20 $(PNR_LOGS)/final_gds.log; echo "final.gds: failed, see $(PNR_LOGS)/final_gds.log"; exit 1; }; \
 	  $(PYTHON_EXE) scripts/check_gds_layers.py $(PNR_DIR)/final.gds || exit 1; \
@@ -225,7 +227,8 @@ closure-report:
 	  --tree-def $(PNR_DIR)/6_cts.def --margin $$(sed -n 's/^set hold_margin *\([0-9.]*\).*/\1/p' flow/settings.tcl) \
 	  --label $(PNR_DIR) | tee $(REPORT_DIR)/hold_classes.txt
 	@cat $(REPORT_DIR)/macros_SS.txt $(REPORT_DIR)/macros_FF.txt
-	$(PYTHON) scripts/instance_counts.py --netlist $(PNR_NETLIST) --pnr-dir $(PNR_DIR) | tee $(REPORT_DIR)/instances.txt
+	$(PYTHON) scripts/instance_counts.py --netlist $(PNR_NETLIST) --pnr-dir $(PNR_DIR) --macro $(MACRO_NAMES) \
+	  | tee $(REPORT_DIR)/instances.txt
 	@for net in VDD VSS; do \
 	  $(PNR_ENV) PNR_SETTINGS=$(REPORT_DIR)/corner_TT.tcl IR_STAGE=$(REPORT_STAGE) IR_SPEF=$(REPORT_SPEF) \
 	    IR_NET=$$net IR_POWER_W=$(REPORT_POWER_W) IR_VOLTAGES=$(REPORT_DIR)/ir_$$net.csv \

@@ -99,7 +99,7 @@ def main():
     parser.add_argument("--record", required=True, help="runs/signoff.csv")
     parser.add_argument("--name", default="home_agent", help="configuration name of the record's rows")
     parser.add_argument("--limit-pct", type=float, default=3.0)
-    parser.add_argument("--macro", default="fakeregfile_128x64")
+    parser.add_argument("--macro", nargs="+", default=["fakeregfile_128x64"], help="register-file masters")
     args = parser.parse_args()
 
     commit = git_commit()
@@ -156,12 +156,12 @@ def main():
     try:
         with open(instances) as handle:
             for row in csv.DictReader(handle, delimiter="\t"):
-                if row["cell"] == args.macro:
+                if row["cell"] in args.macro:
                     liberty[row["instance"]] = float(row["total_w"])
     except (OSError, KeyError, ValueError) as error:
         fail(f"cannot read {instances}: {error}")
     if not liberty:
-        fail(f"{instances} lists no {args.macro}")
+        fail(f"{instances} lists no {' or '.join(args.macro)}")
 
     # The power table holds Liberty's figure alone. The drop adds the
     # specification's power per macro on top, so read what it was solved at.

@@ -42,7 +42,7 @@ def count_def(path, macro):
                 name, master = match.groups()
                 if PHYSICAL.match(master):
                     counts["physical"] += 1
-                elif master == macro:
+                elif master in macro:
                     counts["macros"] += 1
                 else:
                     counts["logic"] += 1
@@ -69,7 +69,7 @@ def count_netlist(path, macro):
             continue
         if PHYSICAL.match(master):
             counts["physical"] += 1
-        elif master == macro:
+        elif master in macro:
             counts["macros"] += 1
         else:
             counts["logic"] += 1
@@ -82,7 +82,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--pnr-dir", required=True, help="folder with the stages' DEF files")
-    parser.add_argument("--macro", default="fakeregfile_128x64")
+    parser.add_argument("--macro", nargs="+", default=["fakeregfile_128x64"], help="register-file masters")
     args = parser.parse_args()
 
     stages = [("synthesis", None), ("floorplan, scan flops swapped", "2_floorplan.def"),

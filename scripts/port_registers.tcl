@@ -41,12 +41,20 @@ foreach vt {LVT RVT SLVT} {
     lappend liberty [file join $platform lib NLDM asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date$suffix]
   }
 }
-lappend liberty [file join $platform lib NLDM fakeregfile_128x64.lib]
+set macros fakeregfile_128x64
+if {[info exists ::env(PORT_MACROS)] && $::env(PORT_MACROS) ne ""} {
+  set macros $::env(PORT_MACROS)
+}
+foreach master $macros {
+  lappend liberty [file join $platform lib NLDM $master.lib]
+}
 set lefs [list [file join $stack_dir asap7_tech_m7.lef]]
 foreach vt {L R SL} {
   lappend lefs [file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
 }
-lappend lefs [file join $platform lef fakeregfile_128x64.lef]
+foreach master $macros {
+  lappend lefs [file join $platform lef $master.lef]
+}
 
 set needed [concat $lefs $liberty [list $def_file $sdc_file]]
 if {$spef_file ne "estimate"} {

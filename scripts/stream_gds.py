@@ -3,13 +3,14 @@ import argparse
 import fnmatch
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
 
 CELL_LEF_PATTERN = "asap7sc7p5t_28_*_1x_220121a.lef"
 CELL_GDS_PATTERN = "asap7sc7p5t_28_*_220121a.gds"
-MACRO_LEFS = ["fakeregfile_128x64.lef"]
+MACROS = ["fakeregfile_128x64"]
 EMPTY_ALLOWED = ["fakeregfile_*"]
 TECH_NAMES = ("asap7_tech_m7.lef", "asap7_m7.lyt")
 
@@ -60,17 +61,28 @@ def main():
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--gds-dir", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--macro", action="append", help="a macro master whose LEF lies in --lef-dir")
     args = parser.parse_args()
 
     tech_lef, lyt = (os.path.join(args.stack, name) for name in TECH_NAMES)
     cell_lefs = sorted(glob.glob(os.path.join(args.lef_dir, CELL_LEF_PATTERN)))
-    macro_lefs = [os.path.join(args.lef_dir, name) for name in MACRO_LEFS]
+    macro_lefs = [os.path.join(args.lef_dir, f"{name}.lef") for name in args.macro or MACROS]
     gds_files = sorted(glob.glob(os.path.join(args.gds_dir, CELL_GDS_PATTERN)))
     for path in [args.def_file, tech_lef, lyt] + macro_lefs:
         if not os.path.isfile(path):
             fail(f"missing {path}")
     if not cell_lefs or not gds_files:
         fail(f"no cell LEF or GDS in {args.lef_dir} and {args.gds_dir}")
+
+    # Every master of the DEF must have a view: the reader only warns and
+    # draws a dummy cell for one that has none.
+    with open(args.def_file) as handle:
+        text = handle.read()
+    components = text[text.find("\nCOMPONENTS"):text.find("\nEND COMPONENTS")]
+    masters = set(re.findall(r"^\s*-\s+\S+\s+(\S+)", components, re.MULTILINE))
+    unknown = sorted(masters - set(lef_macros(cell_lefs + macro_lefs)))
+    if not masters or unknown:
+        fail(f"DEF masters without a LEF view: {', '.join(unknown[:10]) or 'no components read'}")
 
     # DEF WITH ABSTRACT CELLS
     layout = db.Layout()

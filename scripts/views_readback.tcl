@@ -5,7 +5,8 @@
 #   READBACK_KIND=liberty  every timing view into the timer
 #   READBACK_KIND=spef     the netlist with the kit's cells, then each
 #                          corner's SPEF against it
-# Environment: READBACK_KIND, VIEWS_DIR, STACK_DIR, FLOW_HOME.
+# Environment: READBACK_KIND, VIEWS_DIR, STACK_DIR, FLOW_HOME and
+# READBACK_MACROS (the register-file masters, fakeregfile_128x64 if unset).
 
 proc fail {message} {
   puts stderr "readback: FAIL, $message"
@@ -21,6 +22,10 @@ set kind $::env(READBACK_KIND)
 set views $::env(VIEWS_DIR)
 set platform [file join $::env(FLOW_HOME) platforms asap7]
 set design home_agent
+set macros fakeregfile_128x64
+if {[info exists ::env(READBACK_MACROS)] && $::env(READBACK_MACROS) ne ""} {
+  set macros $::env(READBACK_MACROS)
+}
 
 proc need {path} {
   if {![file isfile $path]} {
@@ -41,7 +46,9 @@ proc kit_liberty {corner} {
       lappend files [file join $::platform lib NLDM asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date$suffix]
     }
   }
-  lappend files [file join $::platform lib NLDM fakeregfile_128x64.lib]
+  foreach master $::macros {
+    lappend files [file join $::platform lib NLDM $master.lib]
+  }
   return $files
 }
 
@@ -52,7 +59,9 @@ switch -- $kind {
       foreach vt {L R SL} {
         read_lef [need [file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef]]
       }
-      read_lef [need [file join $platform lef fakeregfile_128x64.lef]]
+      foreach master $::macros {
+        read_lef [need [file join $platform lef $master.lef]]
+      }
       read_lef [need [file join $views $design.lef]]
     } message]} {
       fail "LEF: $message"

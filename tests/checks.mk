@@ -37,6 +37,7 @@ port-registers:
 	@mkdir -p $(CHECKS_DIR)/port_registers
 	@for corner in $(CHECK_CORNERS); do \
 	  PORT_DEF=$(CHECK_DEF) PORT_SPEF=$(CHECK_SPEF) PORT_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) UCLK_PERIOD=$(UCLK_PERIOD) \
+	  PORT_MACROS="$(MACRO_NAMES)" \
 	  PORT_REPORT=$(CHECKS_DIR)/port_registers/$$corner.rpt \
 	    $(STA_EXE) -no_init -no_splash -exit scripts/port_registers.tcl \
 	    > $(CHECKS_DIR)/port_registers/$$corner.log 2>&1 \
