@@ -114,6 +114,7 @@ e80-synth-units: e80-src
 E80_PINS_TEST = $(E80_DIR)/checks/pins_swapped.def
 .PHONY: e80-pin-order e80-pin-order-test
 e80-pin-order: e80-floorplan floorplan
+	@mkdir -p $(E80_DIR)/checks
 	$(PYTHON) scripts/pin_order.py $(E80_PNR_DIR)/2_floorplan.def --out $(E80_DIR)/checks/pins.csv \
 	  --reference $(PNR_DIR)/2_floorplan.def
 
