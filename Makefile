@@ -159,6 +159,8 @@ signoff-checks-e80:
 	@status=0; \
 	$(MAKE) --no-print-directory e80-equiv-final || status=1; \
 	$(MAKE) --no-print-directory e80-checks || status=1; \
+	$(MAKE) --no-print-directory e80-deep || status=1; \
+	$(MAKE) --no-print-directory e80-throughput || status=1; \
 	$(MAKE) --no-print-directory e80-bump-offset-ir || status=1; \
 	$(call signoff_free,$(signoff_out_e80)); exit $$status
 
@@ -273,7 +275,7 @@ views: eco-final g7200-final e7200-final b0-final e80-final
 	  VIEW_NAME=$(TOP)_7200_b0 VIEW_SOURCES=signoff/$(TOP)_7200.power.toml || status=1; \
 	$(MAKE) --no-print-directory view-files PNR_DIR=$(E80_PNR_DIR) PNR_SETTINGS=$(E80_SETTINGS) \
 	  VIEWS_DIR=build/views-e80 CHECKS_DIR=$(E80_DIR)/checks VIEW_SIGNOFF=$(E80_SIGNOFF) \
-	  VIEW_NAME=$(TOP)_e80 VIEW_SOURCES=$(E80_POWER) MACRO_NAMES="$(E80_MACROS)" \
+	  VIEW_NAME=$(TOP)_e80 VIEW_SOURCES=$(E80_POWER) MACRO_NAMES="$(E80_MACROS)" PNR_SDC="$(E80_SDC)" \
 	  CHECK_MODELS="$(E80_CHECK_MODELS)" || status=1; \
 	exit $$status
 

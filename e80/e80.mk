@@ -29,7 +29,9 @@ E80_CONFIG     = signoff/$(TOP)_e80.toml
 E80_SIGNOFF    = $(SIGNOFF_OUT)-e80
 E80_POWER      = signoff/$(TOP)_e80.power.toml
 
-E80_VARS = PNR_DIR=$(E80_PNR_DIR) PNR_NETLIST=$(E80_SYNTH_DIR)/$(TOP).v \
+E80_SDC        = constraints/$(TOP).sdc constraints/$(TOP)_e80.sdc
+
+E80_VARS = PNR_DIR=$(E80_PNR_DIR) PNR_NETLIST=$(E80_SYNTH_DIR)/$(TOP).v PNR_SDC="$(E80_SDC)" \
   PNR_SETTINGS=$(E80_SETTINGS) PNR_FLOORPLAN=$(E80_FLOORPLAN) SYNTH_DIR=$(E80_SYNTH_DIR) \
   RTL_FILES="$(E80_RTL)" N_ENTRIES=$(E80_ENTRIES) UCLK_PERIOD=$(E80_PERIOD) \
   MACRO_NAMES="$(E80_MACROS)" POWER_INCLUDE=$(E80_POWER) \
@@ -161,6 +163,8 @@ e80-signoff: e80-final
 	$(SIGNOFF) run $(E80_CONFIG) -j $(SIGNOFF_CORES) $(E80_RECORD) --out $(E80_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory e80-equiv-final || status=1; \
 	$(MAKE) --no-print-directory e80-checks || status=1; \
+	$(MAKE) --no-print-directory e80-deep || status=1; \
+	$(MAKE) --no-print-directory e80-throughput || status=1; \
 	$(MAKE) --no-print-directory e80-bump-offset-ir || status=1; \
 	exit $$status
 
@@ -196,7 +200,7 @@ E80_PATH_GROUPS ?= cam=u_tracker.c1_hit* cam_prev=u_tracker.c1_prev* issue=u_tra
 e80-paths:
 	@mkdir -p $(E80_DIR)/reports
 	@{ cat $(E80_SETTINGS); echo "set corners {SS}"; } > $(E80_DIR)/reports/corner_SS.tcl
-	$(PNR_ENV) PNR_DIR=$(E80_PNR_DIR) RESULTS_DIR=$(E80_PNR_DIR) NETLIST=$(E80_SYNTH_DIR)/$(TOP).v \
+	$(PNR_ENV) PNR_DIR=$(E80_PNR_DIR) RESULTS_DIR=$(E80_PNR_DIR) NETLIST=$(E80_SYNTH_DIR)/$(TOP).v SDC_FILES="$(E80_SDC)" \
 	  PNR_SETTINGS=$(E80_DIR)/reports/corner_SS.tcl PATH_STAGE=$(E80_PATH_STAGE) PATH_SPEF=$(E80_PATH_SPEF) \
 	  PATH_GROUPS="$(E80_PATH_GROUPS)" $(PNR) scripts/path_groups.tcl > $(E80_DIR)/reports/paths_$(E80_PATH_STAGE).log 2>&1 \
 	  || { tail -5 $(E80_DIR)/reports/paths_$(E80_PATH_STAGE).log; exit 1; }

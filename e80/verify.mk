@@ -107,7 +107,27 @@ E80_THROUGHPUT_SEEDS ?= 1-8
 e80-throughput: e80-src
 	$(PYTHON) scripts/occupancy.py --design $(E80_DESIGN) --test readsonly --test wbotoi \
 	  --seeds $(E80_THROUGHPUT_SEEDS) --round-trip 128 --jobs 2 --out-dir $(E80_VERIFY_DIR)/throughput \
-	  --csv runs/throughput_e80.csv --target $@
+	  --csv runs/throughput_e80.csv --target $@ --min-lines 0.499
+
+# THE RATE BOUND SEEN TO FAIL
+# A read that retires no longer frees its read place for the ready
+# (tests/cases/e80_ready_no_retire.patch), in a copy: reads alone at 128
+# cycles must fall below 0.499. Sign-off's mutants left this change alive,
+# since the bench prints the rate and does not bound it.
+E80_RATE_TEST = $(E80_VERIFY_DIR)/rate-test
+.PHONY: e80-throughput-test
+e80-throughput-test: e80-src
+	@rm -rf $(E80_RATE_TEST) && mkdir -p $(E80_RATE_TEST)
+	@cp -r $(E80_SRC) $(E80_RATE_TEST)/src
+	@patch -d $(E80_RATE_TEST)/src -p1 --quiet --no-backup-if-mismatch < tests/cases/e80_ready_no_retire.patch \
+	  || { echo "$@: tests/cases/e80_ready_no_retire.patch does not apply"; exit 1; }
+	@sed 's|$(E80_SRC)/|$(E80_RATE_TEST)/src/|g' $(E80_DESIGN) > $(E80_RATE_TEST)/design.json
+	@if $(PYTHON) scripts/occupancy.py --design $(E80_RATE_TEST)/design.json --test readsonly --seeds 1 \
+	    --round-trip 128 --jobs 1 --out-dir $(E80_RATE_TEST)/sim --csv $(E80_RATE_TEST)/throughput.csv \
+	    --target $@ --min-lines 0.499; then \
+	  echo "$@: reads alone held 0.499 without the retiring read's place"; exit 1; \
+	fi
+	@echo "$@: the rate fell below 0.499 without the retiring read's place, as it must"
 
 # ROUND-TRIP SWEEP
 # scripts/round_trip_sweep.py reads design.json and the bench reads its

@@ -87,6 +87,7 @@ def main():
     parser.add_argument("--out-dir", required=True)
     parser.add_argument("--csv", required=True)
     parser.add_argument("--target", required=True, help="make target named in the CSV's first line")
+    parser.add_argument("--min-lines", type=float, help="fail on any run below this many lines per cycle")
     args = parser.parse_args()
     try:
         seeds = parse_list(args.seeds)
@@ -128,7 +129,12 @@ def main():
               f"{row['credits_mean']:>7s} {row['credits_max']:>5s} {row['entries_mean']:>7s} {row['entries_max']:>5s} "
               f"{row['slots_mean']:>7s} {row['slots_max']:>5s}")
     print(f"occupancy: {len(rows) - len(failed)} runs written to {args.csv}, {len(failed)} failed")
-    return 1 if failed else 0
+    slow = [row for row in rows if row not in failed and args.min_lines is not None
+            and float(row["lines_per_cycle"]) < args.min_lines]
+    for row in slow:
+        print(f"occupancy: FAIL, {row['test']} seed {row['seed']} gives {row['lines_per_cycle']} lines per cycle, "
+              f"below {args.min_lines}")
+    return 1 if failed or slow else 0
 
 
 if __name__ == "__main__":

@@ -2,6 +2,11 @@ include = ["signoff/home_agent_e80.limits.toml", "signoff/home_agent_e80.power.t
 name = "home_agent_e80"
 design = "build/e80/design.json"
 
+# The SDC audit of the whole run takes about 1.6 s a port on this layout
+# (2,296 ports, 453,559 pins) and passed the 60 minutes of patience 3
+# (run 16a), so every time-out is doubled.
+patience = 6
+
 # Release 3.0: the derivative for long memory round trips. Release 2.0's
 # sources (make b0-src) with e80/rtl.patch: N_ENTRIES = 80 and a read-return
 # buffer of 96 lines in two banks of register files, each bank's ports
@@ -50,11 +55,11 @@ gds = ["$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds"]
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/home_agent.sdc"]
+sdc = ["constraints/home_agent.sdc", "constraints/home_agent_e80.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/home_agent.sdc"]
+sdc = ["constraints/home_agent.sdc", "constraints/home_agent_e80.sdc"]
 
 # SCAN
 [[inserted]]

@@ -17,11 +17,11 @@ gds = ["$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds"]
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/home_agent.sdc"]
+sdc = ["constraints/home_agent.sdc", "constraints/home_agent_e80.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/home_agent.sdc"]
+sdc = ["constraints/home_agent.sdc", "constraints/home_agent_e80.sdc"]
 
 # SCAN
 [[inserted]]
