@@ -468,3 +468,68 @@ plan's section in :doc:`plan` gives it as fixed.
        cycle late differs at ``fab_rdat_data`` and ``mc_wdat_data``. The
        checker proves the synthesized and routed netlists equal to
        release 2.0's sources.
+
+Derivative for long memory round trips (release 3.0)
+----------------------------------------------------
+
+The plan's section for release 3.0 (``home_agent_e80``, 80 entries with a
+larger read-return buffer at 800 MHz) had four faults found against it,
+findings 20 to 23 of the plan's review. The plan's section in :doc:`plan`
+gives it as fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - A read takes a read-return credit when it is picked for memory and
+       returns it when its slot is freed after the line has left, about
+       139 cycles later at a 128-cycle round trip. With 64 slots, reads
+       alone are capped at 64 / 139 = 0.46 lines per cycle whatever the
+       entries.
+     - high
+     - The read-return buffer has 96 lines: each slice is one
+       ``fakeregfile_128x64`` and one ``fakeregfile_64x64``, twelve
+       macros, each bank's ports gated. The outline is derived again with
+       twelve macros, under the 35,810 µm² ceiling.
+     - ``make e80-throughput``: reads alone at 128 cycles on seeds 1 to
+       8 give 0.5000 with 68.75 credits in use on average and 69 at most
+       (``runs/throughput_e80.csv``), so the entries bind, not the slots.
+       Run 16's outline and sign-off's die area goal.
+   * - 30
+     - The locked bench of release 1.3 cannot run at 80 entries by one
+       constant: N_ENTRIES stands in the bench's constants and in the
+       reference model, and the ID literal 0x48410230 in the control test
+       and in the model.
+     - high
+     - Make changes exactly four lines in copies (``e80/bench_lines.txt``),
+       regenerates the cases with the locked generator and holds each
+       copy to release 1.3's bench except in those lines.
+     - ``scripts/bench_copy.py check`` in every ``make e80-src``, and
+       ``make e80-bench-copy-test``, which fails on a copy with a fifth
+       change. The bench's runs pass on the sources and both netlists in
+       sign-off.
+   * - 31
+     - A goal of 0.5 on reads with WbOtoI fails on one idle beat in the
+       4,000-cycle window (0.4999), which this mix gives on some seeds
+       where the table is not the limit.
+     - medium
+     - The two further runs take the specification's criterion for
+       holding the rate, at least 0.499 on every seed. The workload keeps
+       0.5.
+     - Seeds 1 to 8 at 128 cycles for both runs (``runs/throughput_e80.csv``)
+       and the round-trip sweep (``runs/round_trips_e80.rst``): 0.5000 on
+       every seed. Before the lifetime change, seed 4 of the WbOtoI run
+       read 0.4998.
+   * - 32
+     - The plan quoted a cell ceiling of 220,000, twice a routed count,
+       where the limits hold 170,000, twice the estimate of synthesized
+       cells.
+     - low
+     - The plan quotes 170,000 and its rule.
+     - Sign-off's size check on the release layout.

@@ -68,8 +68,8 @@ depends on where. The chip places the block in R0 so that its 25 µm
 bump array sits at (12.5 + dx + 25i, 12.5 + dy + 25j) µm from the
 block's south-west corner, VDD where i + j is even, with
 
-- |dx| at most 1.25 µm across the straps, and
-- |dy| at most 2.5 µm along them.
+- dx within ±1.25 µm across the straps, and
+- dy within ±2.5 µm along them.
 
 Inside that box every 12 µm pad covers two or three 0.60 µm straps of
 its own rail (4.86 µm apart, the rails 2.43 µm apart) and every bump row
@@ -607,3 +607,57 @@ What differs for the chip:
 - Release 2.0's layout is its own: a metal-only change made for release
   1.3 does not apply to it.
 
+
+Release 3.0
+-----------
+
+``home_agent_e80`` is the derivative for platforms whose memory round
+trip reaches 128 uclk cycles (memory behind CXL expanders, or two 3DS
+RDIMMs a channel): release 2.0's function and register map at
+N_ENTRIES = 80, with 96 read-return slots, at uclk 800 MHz (run 16,
+``runs/r16_release_3_0.rst``). It needs a slot of its own. ``make views``
+writes its views into ``build/views-e80/`` with the same files and names
+as release 1.1's.
+
+================  =========================================================
+item              value
+================  =========================================================
+die               237.006 x 149.850 µm (35,515 µm²), origin at the
+                  south-west corner
+core              232.686 x 145.530 µm, 2.160 µm from each die edge
+rows              539 rows of 0.270 µm, site ``asap7sc7p5t``
+macros            eight ``fakeregfile_128x64`` and four ``fakeregfile_64x64``
+                  in one row along the south edge, 160.8 µm long
+ID                ``0x48410250`` (N_ENTRIES 80, version 2), CONTROL with
+                  FREEZE at index 0x03
+================  =========================================================
+
+What the chip sees:
+
+- The same ports on the same edges in release 1.0's order along each
+  edge, spread over the longer edges (``scripts/pin_order.py`` against
+  release 1.0's floorplan). ``mc_rdat_`` and ``mc_wdat_`` stay under the
+  macro row and ``mc_cmd_``, ``uclk`` and ``urst_n`` east of it. The pin
+  positions and layers are the derivative's own: take them from
+  ``home_agent.pins.csv`` of its views.
+- The same clocks, resets, scan ports and 18 chains, of 1,150 or 1,151
+  uclk flops and 322 rclk flops, about 11.5 µs of shift at 100 MHz.
+- The same interface rules, with the sizes and the three timing changes
+  of ``doc/interface.rst`` (section Release 3.0). A read is still sent to
+  memory only while a read-return slot is reserved for it.
+- Throughput at 80 entries (``runs/round_trips_e80.rst``): reads alone
+  hold 0.5 lines per cycle up to a 128-cycle round trip and fall to
+  0.4965 at 129, reads with WbOtoI hold it up to 152, and the workload
+  holds 0.5000 at 128. A platform with longer round trips than 128
+  cycles needs more entries than the accepted range gives.
+- Power on the workload at 800 MHz is 59.28 mW, for the chip's power
+  budget, with the specification's 2 mW for each of the twelve register
+  files included in the drop. The register files' view is typical only,
+  so this is an estimate. Sign-off's drop at that power is 1.22% on each
+  rail at the nominal bump offset.
+- The bump array is the block's 25 µm array over the larger die, with the
+  same placement rule: the feed points are listed in
+  ``signoff/home_agent_e80.power.toml`` (66 for VDD and 69 for VSS).
+- 86 spare groups of release 1.2's cells on a 13 x 8 grid
+  (``runs/spare_cells_e80.csv``), all unused, so that the derivative can
+  take metal-only changes.

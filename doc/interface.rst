@@ -10,8 +10,9 @@ bus passes through the block on its own clock.
 
 This page states what is seen at the ports and registers in release
 1.3, the 900 MHz grade with the CONTROL register, and in release 2.0,
-which behaves the same. Where an earlier release
-differs, the section says so. It is the reference for the testbench and
+which behaves the same. Release 3.0 is the 80-entry derivative for long
+memory round trips, with the sizes and the three timing changes of
+`Release 3.0`_. Where an earlier release differs, the section says so. It is the reference for the testbench and
 the reference model in ``model/``.
 
 Conventions
@@ -38,14 +39,14 @@ Conventions
 Parameters
 ----------
 
-=============  =======  ===================================================
-name           value    meaning
-=============  =======  ===================================================
-N_ENTRIES      48       tracker entries, 48 to 80
-WB_RESERVE     8        entries that only writebacks may take
-RR_SLOTS       64       read-return buffer slots, one line each
-WD_SLOTS       64       write-data buffer slots, one line each
-=============  =======  ===================================================
+=============  =======  =========  ========================================
+name           value    3.0        meaning
+=============  =======  =========  ========================================
+N_ENTRIES      48       80         tracker entries, 48 to 80
+WB_RESERVE     8        8          entries that only writebacks may take
+RR_SLOTS       64       96         read-return buffer slots, one line each
+WD_SLOTS       64       64         write-data buffer slots, one line each
+=============  =======  =========  ========================================
 
 Ports
 -----
@@ -483,10 +484,56 @@ release  level                    ID          CONTROL
 1.2      ``home_agent_7200``      0x48410130  none
 1.3      ``home_agent_7200_eco``  0x48410230  index 0x03, bit 0 FREEZE
 2.0      ``home_agent_7200_b0``   0x48410230  index 0x03, bit 0 FREEZE
+3.0      ``home_agent_e80``       0x48410250  index 0x03, bit 0 FREEZE
 =======  =======================  ==========  =======================
 
 Release 2.0 is release 1.3's function, cycle for cycle at every port, in a
-full-layer revision, so its ID and CONTROL are release 1.3's.
+full-layer revision, so its ID and CONTROL are release 1.3's. Release 3.0
+has release 1.3's register map at N_ENTRIES = 80.
+
+Release 3.0
+-----------
+
+Release 3.0 (``home_agent_e80``) is release 2.0's function at
+N_ENTRIES = 80 with 96 read-return slots, at 800 MHz. Slots 0 to 63 lie
+in the first bank of register files and 64 to 95 in the second, which
+the ports do not show. ``mc_rdat_tag``, ``mc_cmd_tag`` and ``snp_req_tag``
+carry entries 0 to 79 in their 7 bits. Every rule above holds, and a read
+is still sent to memory only while a read-return slot is reserved for it.
+
+Three timings differ from release 2.0, each by one cycle or less:
+
+- A RdShared from a socket already in S changes no directory, so its
+  resolution leaves the ``mc_cmd_`` register to the next memory read.
+  Reads no longer wait a cycle behind it.
+- ``fab_req_ready_rd`` counts the read place of a read that retires in the
+  current cycle as free when every entry that may retire then is a read.
+  The entry is free before the transfer that the ready promises, so the
+  read share is never passed.
+- A line whose read return is resolved starts towards ``fab_rdat_`` one
+  cycle sooner, so its entry frees one cycle sooner after beat 1 of the
+  return.
+
+A read alone then holds its entry for RT + 16 cycles from acceptance to
+the acceptance that reuses it, where RT is the memory round trip from the
+command's transfer to beat 0. The tracker's pipeline model lets a finished
+head retire at any cycle after R3 and lets each resolution write or not,
+so the earlier free and the freed command register lie within its
+states, and the model needed no change. It was run again for this
+release: 28,793 states, no error (``make model MODEL_RUNS=pipeline``).
+
+======================================  ===========  ===========
+figure at a 128-cycle round trip        release 2.0  release 3.0
+======================================  ===========  ===========
+reads alone, lines per cycle            0.27 (48)    0.5000
+reads with WbOtoI, lines per cycle      0.4641 (48)  0.5000
+largest round trip at 0.499, reads      61           128
+alone
+======================================  ===========  ===========
+
+Release 2.0's column holds the 48-entry figures of run 09, which releases
+1.0 to 2.0 share. Release 3.0's figures are the lowest of seeds 1 to 8
+(``runs/round_trips_e80.rst``).
 
 Counter freeze
 --------------

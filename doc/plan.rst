@@ -907,6 +907,113 @@ A trial on release 1.2's own netlist and tree sets the bound on hold cells
 at 2,789 cells and 196.5 µm² (cells that hold repair added, and every HB
 cell), against 3,899 and 347.1 µm² in release 1.2.
 
+Derivative for long memory round trips
+--------------------------------------
+
+Release 3.0 (``home_agent_e80``) serves platforms that put memory behind
+CXL expanders or two 3DS RDIMMs a channel, with round trips of up to
+128 uclk cycles. It is release 2.0's function at N_ENTRIES = 80, the top
+of the accepted range, with 96 read-return slots, at 800 MHz, in a slot
+of its own. Its sources are release 2.0's patched copy with one more
+patch (``e80/rtl.patch``), and its layout is built by the block's stages
+with ``flow/settings_e80.tcl`` and ``flow/floorplan_e80.tcl``.
+
+Read-return slots
+~~~~~~~~~~~~~~~~~
+
+A read takes a read-return credit when C2 picks it for memory and gives
+it back when its slot is freed after the line has left. At a 128-cycle
+round trip that is about 139 cycles, so reads alone at 0.5 lines per
+cycle keep about 70 credits in use, and 64 slots would cap them at 0.46.
+Each 64-bit slice therefore gets a second bank, the smallest 1R1W
+register file of the kit that covers the need. A ``fakeregfile_64x64``
+holds 32 lines, which gives 96 slots and twelve macros. The bench
+measures 68.75 credits in use on average and 69 at most (run 16), so
+the slots leave 27 spare and the entries bind.
+
+The slot fields widen to 7 bits. Slot bit 6 picks the bank, and each
+bank's ports have their own clock gates as in release 2.0, opened by that
+bank's enables. The read data of the two banks meets in a 2:1 mux on the
+bank of the last read, and a slice's write data goes to both banks.
+
+Entry lifetime
+~~~~~~~~~~~~~~
+
+Reads may use N_ENTRIES - WB_RESERVE = 72 entries, so 0.5 lines per cycle
+needs a read to hold its entry for at most 144 cycles from its acceptance
+to the acceptance that reuses it. The first bench run at 80 entries gave
+147 cycles and 0.4899 (run 16). The stages of that time, measured on the
+reads-alone run at RT = 128:
+
+=========================================  ========  =========
+stage                                      first     release
+=========================================  ========  =========
+acceptance to the ``mc_cmd_`` transfer     5.4       4
+command transfer to beat 0 (RT)            128.1     128.5
+beat 0 to beat 1 on ``fab_rdat_``          9         8
+beat 1 to the entry freed                  2         2
+entry freed to its next acceptance         2.5       1.5
+total                                      147.0     144.0
+=========================================  ========  =========
+
+The derivation of RT + 9 left out the last two rows and counted
+acceptance to command as 3. Three causes were found in the RTL, and each
+is changed in ``e80/rtl.patch``:
+
+- Every first resolution without snoops claimed the ``mc_cmd_`` register
+  for a directory write, even a RdShared from a sharer that writes
+  nothing, so a read waited in C3 about one cycle in two. Such a
+  resolution no longer claims it.
+- ``fab_req_ready_rd`` needs two free read places, one for the transfer
+  and one for the promise. A read that retires in this cycle frees its
+  entry before the promised transfer, so it counts as free when every
+  retire candidate is a read.
+- The read-data pick saw a line resolved in R3 only a cycle after R3.
+  The resolved entry now joins the pick at once. Its slot and both beats
+  are already written.
+
+The first two alone give 0.4933 and 0.4965, and all three give 0.5000
+on every seed. A read alone then holds its entry for RT + 16 cycles, so
+80 entries hold 0.5 up to 2 x 72 - 16 = 128 cycles, and the sweep finds
+exactly that (``runs/round_trips_e80.rst``, 0.4965 at 129 in run 16).
+Reads with WbOtoI hold 0.5 up to 152 cycles.
+
+Outline
+~~~~~~~
+
+The level's first synthesis at SS sets the outline by the rule of the
+floorplan section, at 50% utilization and 1.6:1, and the outline is
+fixed at the level's RTL freeze. The lifetime change of the freeze
+moved the cell area by 0.1%.
+
+==================================================  ==================
+item                                                value
+==================================================  ==================
+standard cells, synthesized                         12,418.9 µm²
+scan swap, 18,959 flops x 0.0729 µm²                1,382.1 µm²
+macros, 8 x 275.2 + 4 x 229.3 µm²                   3,118.8 µm²
+core at 50% utilization, 16,919.8 / 0.5             33,839.6 µm²
+width, √(33,839.6 x 1.6)                            232.7 µm
+height, 232.7 / 1.6                                 145.4 µm
+outline, 4,309 sites by 539 rows                    232.7 x 145.5 µm
+die, with a 2.16 µm margin on each side             237.0 x 149.9 µm
+==================================================  ==================
+
+The die is 35,515 µm² against the ceiling of 35,810. Every edge keeps
+release 1.0's pins in release 1.0's order, spread over its length. The
+macro row stands along the south edge from the west: the write-data
+buffer's two pairs, then the read-return buffer with both banks of a
+slice in one pair, mirrored from pair to pair (second bank, first bank |
+first bank, second bank). A slice's read mux and write fan-out then stay
+in one channel. With the banks in pairs of their own, the second bank's
+read data crossed the first bank's macros along the die margin, and
+global routing left 5 to 12 gcells over by one or two tracks (run 16).
+A read-return gate thus drives macros in two neighbouring pairs, back to
+back or at both ends, 18 or 36 µm apart. The row is 160.8 µm long, and
+the ``mc_cmd_`` pins take the 74 µm east of it. The tracker stands in
+the middle, with one address copy for each group of 16 entries, five in
+all.
+
 Measured figures
 ----------------
 

@@ -183,7 +183,7 @@ E80_DRC_SEEDS ?= 11 12 13
 e80-drc-draws: e80-final
 	$(MAKE) --no-print-directory drc-seeds DRC_SEEDS="$(E80_DRC_SEEDS)" DRC_CONFIG=$(E80_CONFIG) \
 	  DRC_OUT=$(E80_SIGNOFF)-drc-seed DRC_RECORDED=$(E80_SIGNOFF)/drc DRC_DEF=$(E80_PNR_DIR)/final.def \
-	  DRC_CSV=runs/drc_windows_e80.csv
+	  DRC_CSV=runs/drc_windows_e80.csv DRC_EXTRA=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
 e80-picture:
 	$(MAKE) --no-print-directory release-picture RELEASE_DEF=$(E80_PNR_DIR)/final.def \

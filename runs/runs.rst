@@ -57,6 +57,10 @@ run  what                          commit    stage         WNS        TNS     ho
 15f  release 2.0, --release run    de9c09b   SIGNOFF PASS  +44.1 ps   0       +9.0 ps    0           0    10,427 µm²
 15g  release 2.0, views            de9c09b   views         n/a        n/a     n/a        n/a         n/a  n/a
 15h  release 2.0, DRC draws        de9c09b   drc only      n/a        n/a     n/a        n/a         0    n/a
+16   3.0 trial synthesis           8a05e2b   synthesis     -500 ps*   n/a     n/a        n/a         n/a  12,419 µm²
+16t  3.0 row trials, four layouts  partial   route stage   +13.9-+24  0       +12-+15    2 to 12     23   n/a
+16a  release 3.0, first whole run  9b84dd3   SIGNOFF FAIL  +39.0 ps   0       +12.4 ps   0           0    15,576 µm²
+16b  release 3.0, recorded         5331bbb   SIGNOFF PASS  +39.0 ps   0       +12.4 ps   0           0    15,576 µm²
 ===  ============================  ========  ============  =========  ======  =========  ==========  ===  ==============
 
 \* synthesis's own estimate before placement and repair, not a placed
@@ -86,7 +90,14 @@ the hold attempts that missed the bound, with the flow's own figures.
 15e is the clean checkout's ``make signoff``: every level's run passed
 in one go, one run at a time, in 13,710 s with a peak of 27.6 GB.
 15f is release 2.0's release run, 15g its views and 15h three more DRC
-draws beside the recorded run's.
+draws beside the recorded run's. Runs 16 are release 3.0
+(``home_agent_e80``), the 80-entry derivative at 800 MHz in its own
+slot: 16 its first synthesis, which sets the outline, 16t the row and
+routing trials with the flow's own figures (overflow as global-route
+markers, DRC as the router's violations left in the one trial that
+reached detailed routing), 16a the first whole run, which failed on an
+SDC audit that passed its time-out, and 16b the recorded run. Area in
+16a and 16b is sign-off's cell area with the twelve register files.
 
 Records: r01_trial_synthesis.rst, r02_first_placement.rst,
 r03_placement_48_entries.rst, r04_mutants_and_coverage.rst,
@@ -100,4 +111,6 @@ r14_eco_7200.rst (with ``spare_cells_7200_eco.csv``,
 ``eco_7200_paths.csv``, ``drc_windows_7200_eco.csv`` and
 ``drc_changed_windows_7200_eco.csv``), r15_release_2_0.rst (with
 ``spare_cells_7200_b0.csv``, ``grade_figures.csv`` and
-``trials/hold_cells_7200.csv``).
+``trials/hold_cells_7200.csv``), r16_release_3_0.rst (with
+``spare_cells_e80.csv``, ``throughput_e80.csv``, ``round_trips_e80.csv``
+and ``round_trips_e80.rst``).

@@ -75,6 +75,25 @@ home_agent_7200_eco,setup_slack_ns,0.046162
 home_agent_7200_eco,synth_cells,57899
 home_agent_7200_eco,timed_endpoints,57888
 home_agent_7200_eco,wire_length_um,710913
+home_agent_e80,bench_cycles,5066
+home_agent_e80,bench_lines_per_cycle,0.5
+home_agent_e80,bench_mean_holding_cycles,241.47
+home_agent_e80,bench_reads_only_lines_per_cycle,0.5
+home_agent_e80,bench_reads_wbotoi_lines_per_cycle,0.5
+home_agent_e80,bench_requests_per_cycle,0.2838
+home_agent_e80,cell_area_um2,15575.9
+home_agent_e80,core_area_um2,33862.8
+home_agent_e80,die_area_um2,35515.3
+home_agent_e80,excepted_endpoints,8
+home_agent_e80,exceptions,5
+home_agent_e80,hold_slack_ns,0.01239
+home_agent_e80,max_delays_ns,2.25
+home_agent_e80,period_ns,1.25
+home_agent_e80,power_mw,59.2841
+home_agent_e80,setup_slack_ns,0.038992
+home_agent_e80,synth_cells,86339
+home_agent_e80,timed_endpoints,80208
+home_agent_e80,wire_length_um,1.13354e+06
 home_agent_eco,bench_cycles,4992
 home_agent_eco,bench_lines_per_cycle,0.5
 home_agent_eco,bench_mean_holding_cycles,154.814

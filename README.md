@@ -17,6 +17,10 @@ part, with the same function in the same chip slot. Its release 1.3,
 metal-only change of its layout, and release 2.0, `home_agent_7200_b0`,
 is a full-layer revision of the grade with release 1.3's function that
 gates the register files' clocks and draws 47 mW where the grade drew 75.
+Release 3.0, `home_agent_e80`, is the derivative for memory round trips of
+up to 128 cycles: release 2.0's function at 80 entries with a 96-line
+read-return buffer in twelve register files, at 800 MHz, in a slot of its
+own.
 
 ![Routed block](doc/layout.png)
 
@@ -45,6 +49,14 @@ Release 2.0 in the same slot (run 15d, `make b0-picture`): the same
 macro row, ring band, pins and grid, with its own placement and tree and
 the eight register-file clock gates in the macro pairs' channels.
 
+![Release 3.0](doc/layout_e80.png)
+
+Release 3.0 in its own slot of 237.0 x 149.9 µm (run 16b, `make
+e80-picture`): the write-data buffer's two pairs and the read-return
+buffer's four pairs along the south edge, each of the latter holding a
+slice's 128x64 and 64x64 register files, the ring band along the north
+edge and release 1.0's pins in release 1.0's order on every edge.
+
 ## Status
 
 RTL freeze is declared at commit `7ce48a1`. Later RTL changes need a
@@ -52,6 +64,33 @@ reason from a report, a review or a failing test. A second review of the
 plan changed the RTL in three places (the snoop state, the request
 promise and the slot free at RspIWb, run 08), and the outline stayed as
 frozen.
+
+**Release 3.0** is the 80-entry derivative for long memory round trips,
+level `home_agent_e80` (`signoff/home_agent_e80.toml`, targets in
+`e80/e80.mk` and `e80/verify.mk`, run 16, `runs/r16_release_3_0.rst`).
+Its sources are release 2.0's patched copy with `e80/rtl.patch`: 80
+entries (ID `0x48410250`), 96 read-return slots in two banks of register
+files, each bank's ports gated as in release 2.0, and three changes of
+one cycle or less that bring a read's entry lifetime from 147 to 144
+cycles at a 128-cycle round trip (`doc/plan.rst`, `doc/interface.rst`).
+Its RTL freeze, and the outline derived from its first synthesis, is
+declared at commit `b85a02c`. The bench is release 1.3's with four lines
+changed in checked copies (`e80/bench_lines.txt`). It gives 0.5000 lines
+per cycle on the workload, on reads alone and on reads with WbOtoI at 128
+cycles on seeds 1 to 8, and reads alone hold 0.5 up to 128 cycles
+(`runs/round_trips_e80.rst`). The layout is the block's flow with
+`flow/settings_e80.tcl` and `flow/floorplan_e80.tcl` on a die of 237.0
+x 149.9 µm (35,515 µm², ceiling 35,810). `signoff run
+signoff/home_agent_e80.toml --record` gave `SIGNOFF PASS home_agent_e80:
+29 passed` (run 16b, commit `5331bbb`, 2 h 5 min, peak 25.0 GB) with the
+four seeded faults of the second bank caught and every own check passing:
+59.28 mW on the workload, setup +39.0 ps and hold +12.4 ps, drop 1.22%. Its first whole run (16a) failed
+only the SDC audit, which passed its 60-minute time-out on this size, and
+found the 64x64 register file derated 5% where 10% is due; both are
+mended. Not done yet: the clean checkout's `make signoff` of all six
+levels, the `--release` run, release 3.0's views and further DRC draws
+(below). Release 3.0
+is not yet signed off as a release.
 
 **Release 2.0** is the grade's full-layer revision, level
 `home_agent_7200_b0` (`signoff/home_agent_7200_b0.toml`, targets in
@@ -214,6 +253,19 @@ take a gated clock as a macro port's enable, so function against release
 the RTL and not in sign-off's bench; the block keeps 9.0 ps of hold
 behind its `ring_` inputs at FF, against 14.9 ps in release 1.2; the
 register files are clocked 12 to 18 ps later at SS than in release 1.2.
+For release 3.0: the clean checkout's `make signoff` of all six levels,
+the `--release` run and the views are not yet run (the plan is in run
+16); sign-off's bench takes twelve runs, so the deep run stands as a
+further bench that coverage and mutants count but a release does not, and
+`make e80-deep` runs it on both netlists; two control mutants survive,
+the synchronized reset of `fab_lock_w` and the retiring read's free place
+for `fab_req_ready_rd` (the bench prints the rate and does not bound it;
+`make e80-throughput` now fails below 0.499 and catches the second,
+`make e80-throughput-test`); only `+test=full` takes a slot of the second
+bank; reads alone hold 0.5 exactly up to 128 cycles (0.4965 at 129); the
+SDC audit of the whole run takes about 100 minutes on this layout, so the
+level's sign-off run takes about two hours; the spare groups are 86, 5%
+fewer for the area than release 1.2's.
 
 The views' 2.74 ps optimism at the grade's `fab_wdat_valid` is found and
 mended: the timing model writer drops paths through a full adder's
@@ -320,6 +372,30 @@ run on commit `de9c09b`, run 15e the clean checkout's `make signoff`):
 | Liberty views against the block | within 2 ps optimistic | every port; largest difference -2.56 ps (pessimistic), largest optimism +0.01 ps | `make views` |
 | bench coverage, mutants | 90%; 85% and 70% | 99.82%, 99.76%; 93.3%, 95.0% | run 15e |
 
+Release 3.0, `home_agent_e80` (run 16b is its recorded sign-off run on
+commit `5331bbb`):
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| function | release 2.0's at 80 entries, ID `0x48410250` | the bench's 12 runs and the deep run pass at 800 MHz on the sources and both netlists, with the gate check on both macro sizes | run 16b, `make e80-deep` |
+| bench copies | release 1.3's bench but four lines | every `make e80-src` checks them; a fifth change fails | `make e80-bench-copy-test` |
+| seeded faults in the second bank | each caught | 4 of 4 (bank select, read gate, write enable, 6-bit slot) | run 16b, sign-off's `faults` |
+| equivalence with its own sources | equal | synthesized and routed netlists proved equal | run 16b, `make e80-equiv` |
+| workload at 128 cycles (goal) | at least 0.5 lines per cycle | 0.5000 | run 16b |
+| reads alone, reads with WbOtoI at 128 cycles (goals) | at least 0.499 | 0.5000 and 0.5000, on seeds 1 to 8 too | run 16b, `make e80-throughput` |
+| read-return credits, entries in use | | reads alone 68.75 and 70.25 on average (96 and 72 to use) | `runs/throughput_e80.csv` |
+| die area (goal) | at most 35,810 µm² | 35,515 µm² | run 16b |
+| uclk setup, SS | 1.25 ns | slack +39.0 ps | run 16b |
+| hold, SS and FF, both modes | ≥ 0 | +12.4 ps | run 16b |
+| SLVT share | at most 25% | 1.3% | `make e80-checks` |
+| grid share of M6, M7 | at most 20%, 30% | 18.9%, 28.7% | `make e80-checks` |
+| static IR drop at 59.28 mW | at most 3% per rail | 1.22% on each rail at the nominal bump offset | run 16b |
+| cells by stage | at most 170,000 | 86,339 synthesized, 100,769 placed, 106,802 routed (logic cells) | `scripts/instance_counts.py` |
+| pin order | release 1.0's on every edge | equal; two swapped pins fail | `make e80-pin-order`, `make e80-pin-order-test` |
+| spare cells | release 1.2's density | 86 groups, 946 cells, 86 scan flops on the chains | `make e80-checks` |
+| DRC, LVS, routing | no violation | 0, pass, 0 | run 16b |
+| bench coverage, mutants | 90%; 85% and 70% | 99.8%, 99.8%; 100%, 90.0% | run 16b |
+
 `runs/grade_comparison.rst` sets release 1.1's, 1.2's, 1.3's and 2.0's
 sign-off figures side by side, with power by class, hold cells and the
 register-file clocks (`make b0-compare`). `runs/runs.rst` keeps every run with its figures,
@@ -339,7 +415,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It writes the shared sources first, then runs four groups of steps side
+It writes the shared sources first, then runs five groups of steps side
 by side, one a level, each step in order and logged under `build/ci/`:
 the bench and mutants through the sign-off command, the release 1.1
 bench on the patched copy, synthesis and placement with the floorplan
@@ -350,13 +426,14 @@ placed netlist and its early run; for release 1.3 its patched bench, the
 counter wrap from its own top, the patched synthesis with its
 equivalence proof and its early run; for release 2.0 its bench at 900
 MHz with the gate check, its synthesis with its equivalence proof, the
-lockstep run against release 1.3's sources and its early run. It ends
-with one line `ci: N passed, N failed of 18 steps in S s`. On a clean
-clone of commit `1cb905b` (the scripts of `de9c09b`) with an empty HOME
-it gave `ci: 18 passed, 0 failed of 18 steps in 1183 s` (20 minutes with
-the package step) on 15 cores, beside a sign-off run with `--release`,
-release 2.0's views and three DRC draws; the block's group, with the
-mutants and its early run, is the longest.
+lockstep run against release 1.3's sources and its early run; for
+release 3.0 its bench at 80 entries, the bench copy check on a fifth
+change, its synthesis with its equivalence proof and its early run. It
+ends with one line `ci: N passed, N failed of 22 steps in S s`. On a
+clean clone of commit `5331bbb` with an empty HOME it gave `ci: 22
+passed, 0 failed of 22 steps in 1752 s` (29 minutes) on 15 cores, beside
+release 3.0's sign-off run; release 3.0's early run, 20 minutes, is the
+longest step, since its SDC audit takes that long at this size.
 
 | target | what it does |
 |---|---|
@@ -365,7 +442,7 @@ mutants and its early run, is the longest.
 | `make groute` | global route and the congestion report |
 | `make final` | clock trees, routing, ECO and the GDS on the seven-layer stack |
 | `make equiv` | equivalence of the placed netlist with the RTL |
-| `make signoff` | every layout from a clean checkout, then the whole sign-off run and the own checks of release 1.0, release 1.1, the 900 MHz grade, release 1.3 and release 2.0 (recorded), one sign-off run at a time with the last level's checks beside it, peak memory in `build/signoff-usage.txt` |
+| `make signoff` | every layout from a clean checkout, then the whole sign-off run and the own checks of release 1.0, release 1.1, the 900 MHz grade, release 1.3, release 2.0 and release 3.0 (recorded), one sign-off run at a time with the last level's checks beside it, release 3.0's alone, peak memory in `build/signoff-usage.txt` |
 | `make eco-final` | the release 1.1 ECO: patched sources, their synthesis, `eco/layout.tcl` on the 1.0 database and the GDS, in `build/eco/` |
 | `make eco-signoff` | sign-off of the ECO layout, its equivalence with the patched RTL and the own checks on it |
 | `make eco-bench` | the patched bench through the sign-off command (in CI) |
@@ -384,7 +461,11 @@ mutants and its early run, is the longest.
 | `make b0-signoff` | release 2.0's recorded sign-off run, the equivalence of its routed netlist, the lockstep run against release 1.3, its own checks (the hold-cell bound among them) and the drop at the worst bump offset |
 | `make b0-bench`, `b0-equiv`, `b0-lockstep`, `b0-early` | release 2.0's bench with the gate check, its synthesis's equivalence, the lockstep run and its early run (in CI) |
 | `make b0-lockstep-test`, `b0-gate-check-test`, `b0-hold-bound-test`, `b0-compare`, `b0-picture` | the lockstep and the gate check each on a faulty copy, the hold bound on release 1.2's layout, the figure table of releases 1.1 to 2.0, the picture |
-| `make views` | the hand-off views of release 1.1, of the grade and of releases 1.3 and 2.0 by mode and corner, read back and compared with the block at every port, with the grid and drop report and a manifest, into `build/views/`, `build/views-7200/`, `build/views-7200-eco/` and `build/views-7200-b0/` (after `make signoff`) |
+| `make e80-final` | release 3.0: release 2.0's copy with `e80/rtl.patch`, the bench's checked copies, its synthesis and the block's flow with `flow/settings_e80.tcl` and `flow/floorplan_e80.tcl` to GDS, in `build/e80/` |
+| `make e80-signoff` | release 3.0's recorded sign-off run, the equivalence of its routed netlist, its own checks (pin order among them), the deep run on the routed netlist, the throughput runs with their 0.499 bound and the drop at the worst bump offset |
+| `make e80-bench`, `e80-bench-copy-test`, `e80-equiv`, `e80-early` | release 3.0's bench at 80 entries, the copy check on a fifth change, its synthesis's equivalence and its early run (in CI) |
+| `make e80-throughput`, `e80-round-trips`, `e80-fault-runs`, `e80-paths`, `e80-synth-units`, `e80-picture` | credits and entries in use at 128 cycles, the round-trip sweep, which bench run catches each fault, worst paths by group, the trial's figures by unit, the picture |
+| `make views` | the hand-off views of release 1.1, of the grade and of releases 1.3, 2.0 and 3.0 by mode and corner, read back and compared with the block at every port, with the grid and drop report and a manifest, into `build/views/`, `build/views-7200/`, `build/views-7200-eco/`, `build/views-7200-b0/` and `build/views-e80/` (after `make signoff`) |
 | `make release-picture` | the README's picture of the released layout |
 | `make model` | the Murphi models (outside CI) |
 
