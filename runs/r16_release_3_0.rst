@@ -202,6 +202,19 @@ the four-state run (648 cycles, no unknown output), SLVT, port
 registers, feed-through (321 bits, two rclk flops each), grid shares,
 86 spare groups and the pin order against release 1.0's floorplan.
 
+The closure report of the routed layout (``make closure-report`` with
+release 3.0's folders, one corner a session) puts the 4,216 hold
+buffers at the port-input registers (1,501, 35.6%), the scan inputs in
+shift (1,133), other register inputs (1,110), the register-file inputs
+(275) and the rest (197). The register files are clocked at 307 to
+317 ps at SS for the read-return banks and 169 to 172 ps for the
+write-data buffer, against a mean of 373.4 ps at the registers, and
+their inputs keep 15.5 ps or more of hold at FF and 134.2 ps or more
+of setup at SS. The report's own drop map, at 0.63 V and the run's 59.28 mW
+spread by the cells' share, reads 18.3 mV (2.91%) at write-data register
+file 2; it is the project's breakdown by layer (M5 to M7 carry 61 to 80%
+of the drop), not sign-off's figure, which is 1.22% at 0.7 V.
+
 Sign-off
 --------
 
