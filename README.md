@@ -432,8 +432,11 @@ change, its synthesis with its equivalence proof and its early run. It
 ends with one line `ci: N passed, N failed of 22 steps in S s`. On a
 clean clone of commit `5331bbb` with an empty HOME it gave `ci: 22
 passed, 0 failed of 22 steps in 1752 s` (29 minutes) on 15 cores, beside
-release 3.0's sign-off run; release 3.0's early run, 20 minutes, is the
-longest step, since its SDC audit takes that long at this size.
+release 3.0's sign-off run, and on a clean clone of `7cfc8dd` (records
+added) `ci: 22 passed, 0 failed of 22 steps in 1438 s` (24 minutes)
+beside release 3.0's drop run at the worst bump offset. Release 3.0's
+early run, about 20 minutes, is the longest step, since its SDC audit
+takes that long at this size.
 
 | target | what it does |
 |---|---|
