@@ -654,7 +654,9 @@ What the chip sees:
   budget, with the specification's 2 mW for each of the twelve register
   files included in the drop. The register files' view is typical only,
   so this is an estimate. Sign-off's drop at that power is 1.22% on each
-  rail at the nominal bump offset.
+  rail at the nominal bump offset, and 1.34% (VDD) and 1.41% (VSS) at the
+  worst offset of the placement rule
+  (``signoff/home_agent_e80_bump_offset.toml``).
 - The bump array is the block's 25 µm array over the larger die, with the
   same placement rule: the feed points are listed in
   ``signoff/home_agent_e80.power.toml`` (66 for VDD and 69 for VSS).

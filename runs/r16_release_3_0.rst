@@ -260,7 +260,10 @@ of the 120 that patience 6 gives. Its sign-off DRC drew 72 of the die's
 360 windows with no violation; further draws (``make e80-drc-draws``)
 were started and stopped, because the audit ran slower beside them
 and its time-out was near, and are not done. CI on a clean clone of ``5331bbb`` beside
-this run: ``ci: 22 passed, 0 failed of 22 steps in 1752 s``.
+this run: ``ci: 22 passed, 0 failed of 22 steps in 1752 s``. The drop at
+the worst bump offset of the rule (``make e80-bump-offset-ir``, sign-off's
+ir check alone on the moved feed points) is VDD 1.34% (9.4 mV) and VSS
+1.41% (9.9 mV).
 
 Surviving mutants
 -----------------

@@ -389,7 +389,7 @@ commit `5331bbb`):
 | hold, SS and FF, both modes | ≥ 0 | +12.4 ps | run 16b |
 | SLVT share | at most 25% | 1.3% | `make e80-checks` |
 | grid share of M6, M7 | at most 20%, 30% | 18.9%, 28.7% | `make e80-checks` |
-| static IR drop at 59.28 mW | at most 3% per rail | 1.22% on each rail at the nominal bump offset | run 16b |
+| static IR drop at 59.28 mW | at most 3% per rail | 1.22% on each rail at the nominal bump offset; VDD 1.34% (9.4 mV), VSS 1.41% (9.9 mV) at the worst offset allowed | run 16b, `make e80-bump-offset-ir` |
 | cells by stage | at most 170,000 | 86,339 synthesized, 100,769 placed, 106,802 routed (logic cells) | `scripts/instance_counts.py` |
 | pin order | release 1.0's on every edge | equal; two swapped pins fail | `make e80-pin-order`, `make e80-pin-order-test` |
 | spare cells | release 1.2's density | 86 groups, 946 cells, 86 scan flops on the chains | `make e80-checks` |
