@@ -123,7 +123,7 @@ signoff_free = cd $(1) 2>/dev/null && rm -rf $(SIGNOFF_SCRATCH); true
 signoff-checks-block:
 	@status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(PYTHON) scripts/grid_share.py --def $(PNR_DIR)/final.def || status=1; \
+	$(PYTHON) scripts/grid_share.py --def $(PNR_DIR)/final.def --lef $(STACK_DIR)/asap7_tech_m7.lef || status=1; \
 	$(call signoff_free,$(signoff_out_block)); exit $$status
 
 signoff-checks-eco:
@@ -298,7 +298,7 @@ view-files:
 	  || { tail -20 $(VIEWS_DIR)/scan_shift.log; exit 1; }
 	{ echo "# chain, place from scan_in, flop (scripts/scan_shift.py on $(TOP).v)"; \
 	  cat $(CHECKS_DIR)/views_scan/chains.txt; } > $(VIEWS_DIR)/$(TOP).scan_chains.txt
-	$(PYTHON) scripts/grid_ir_report.py --def $(PNR_DIR)/final.def --signoff $(VIEW_SIGNOFF) --macro $(MACRO_NAMES) \
+	$(PYTHON) scripts/grid_ir_report.py --def $(PNR_DIR)/final.def --lef $(STACK_DIR)/asap7_tech_m7.lef --signoff $(VIEW_SIGNOFF) --macro $(MACRO_NAMES) \
 	  --sources $(VIEW_SOURCES) --record runs/signoff.csv --name $(VIEW_NAME) > $(VIEWS_DIR)/grid_ir.txt \
 	  || { cat $(VIEWS_DIR)/grid_ir.txt; exit 1; }
 	@for kind in lef liberty spef; do \

@@ -104,7 +104,7 @@ b0-checks:
 	  CHECK_DEF=$(B0_PNR_DIR)/final.def CHECK_SPEF=$(B0_PNR_DIR)/7_route.spef \
 	  DESIGN_JSON=$(B0_DESIGN) DEEP_PLUSARGS="+test=deep $(B0_PLUSARGS)" \
 	  XCHECK_DIR=$(B0_DIR)/checks/xcheck XCHECK_RTL="$(B0_RTL)" UCLK_PERIOD=$(G7200_PERIOD) || status=1; \
-	$(PYTHON) scripts/grid_share.py --def $(B0_PNR_DIR)/final.def || status=1; \
+	$(PYTHON) scripts/grid_share.py --def $(B0_PNR_DIR)/final.def --lef $(STACK_DIR)/asap7_tech_m7.lef || status=1; \
 	$(PYTHON) scripts/spare_cells.py --def $(B0_PNR_DIR)/final.def --added $(B0_PNR_DIR)/spares.csv \
 	  --csv runs/spare_cells_7200_b0.csv || status=1; \
 	if cmp -s $(B0_PNR_DIR)/spares.csv $(G7200_PNR_DIR)/spares.csv; then \

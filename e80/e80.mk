@@ -148,7 +148,7 @@ e80-checks:
 	  CHECK_SPEF=$(E80_PNR_DIR)/7_route.spef DESIGN_JSON=$(E80_DESIGN) CHECK_MODELS="$(E80_CHECK_MODELS)" \
 	  XCHECK_MODELS="$(E80_CHECK_MODELS)" XCHECK_DIR=$(E80_DIR)/checks/xcheck XCHECK_RTL="$(E80_RTL)" \
 	  UCLK_PERIOD=$(E80_PERIOD) MACRO_NAMES="$(E80_MACROS)" || status=1; \
-	$(PYTHON) scripts/grid_share.py --def $(E80_PNR_DIR)/final.def || status=1; \
+	$(PYTHON) scripts/grid_share.py --def $(E80_PNR_DIR)/final.def --lef $(STACK_DIR)/asap7_tech_m7.lef || status=1; \
 	$(PYTHON) scripts/spare_cells.py --def $(E80_PNR_DIR)/final.def --added $(E80_PNR_DIR)/spares.csv \
 	  --csv runs/spare_cells_e80.csv || status=1; \
 	$(MAKE) --no-print-directory e80-pin-order || status=1; \

@@ -60,7 +60,7 @@ eco-checks:
 	  CHECK_DEF=$(ECO_PNR_DIR)/final.def CHECK_SPEF=$(ECO_PNR_DIR)/9_eco.spef \
 	  DESIGN_JSON=$(ECO_DESIGN) DEEP_PLUSARGS="+test=deep $(ECO_PLUSARGS)" \
 	  XCHECK_DIR=$(ECO_DIR)/checks/xcheck XCHECK_RTL="$(ECO_RTL)" || status=1; \
-	$(PYTHON) scripts/grid_share.py --def $(ECO_PNR_DIR)/final.def || status=1; \
+	$(PYTHON) scripts/grid_share.py --def $(ECO_PNR_DIR)/final.def --lef $(STACK_DIR)/asap7_tech_m7.lef || status=1; \
 	exit $$status
 
 eco-signoff: eco-final

@@ -114,7 +114,7 @@ e7200-checks:
 	  CHECK_DEF=$(E7200_PNR_DIR)/final.def CHECK_SPEF=$(E7200_PNR_DIR)/9_eco.spef \
 	  DESIGN_JSON=$(E7200_DESIGN) DEEP_PLUSARGS="+test=deep $(E7200_PLUSARGS)" \
 	  XCHECK_DIR=$(E7200_DIR)/checks/xcheck XCHECK_RTL="$(E7200_RTL)" UCLK_PERIOD=$(G7200_PERIOD) || status=1; \
-	$(PYTHON) scripts/grid_share.py --def $(E7200_PNR_DIR)/final.def || status=1; \
+	$(PYTHON) scripts/grid_share.py --def $(E7200_PNR_DIR)/final.def --lef $(STACK_DIR)/asap7_tech_m7.lef || status=1; \
 	$(PYTHON) scripts/spare_cells.py --def $(E7200_PNR_DIR)/final.def --added $(G7200_PNR_DIR)/spares.csv \
 	  --used $(E7200_PNR_DIR)/9_eco_spares.csv --csv runs/spare_cells_7200_eco.csv || status=1; \
 	if cmp -s $(E7200_DIR)/checks/scan/chains.txt $(G7200_DIR)/checks/scan/chains.txt; then \

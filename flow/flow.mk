@@ -90,7 +90,7 @@ place: place-global
 	  flow/detail_place.tcl, $(PNR_DIR)/4_place.def)
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/4_place.def --settings flow/settings.tcl $(PNR_SETTINGS) \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --stack $(STACK_DIR) $(CHECK_FLOORPLAN_ARGS)
-	$(PYTHON) scripts/grid_share.py --def $(PNR_DIR)/4_place.def
+	$(PYTHON) scripts/grid_share.py --def $(PNR_DIR)/4_place.def --lef $(STACK_DIR)/asap7_tech_m7.lef
 
 # GLOBAL ROUTE
 .PHONY: groute

@@ -70,7 +70,7 @@ g7200-checks:
 	  CHECK_DEF=$(G7200_PNR_DIR)/final.def CHECK_SPEF=$(G7200_PNR_DIR)/7_route.spef \
 	  DESIGN_JSON=$(G7200_DESIGN) DEEP_PLUSARGS="+test=deep $(ECO_PLUSARGS) +period_ns=1.111" \
 	  XCHECK_DIR=$(G7200_DIR)/checks/xcheck XCHECK_RTL="$(ECO_RTL)" UCLK_PERIOD=$(G7200_PERIOD) || status=1; \
-	$(PYTHON) scripts/grid_share.py --def $(G7200_PNR_DIR)/final.def || status=1; \
+	$(PYTHON) scripts/grid_share.py --def $(G7200_PNR_DIR)/final.def --lef $(STACK_DIR)/asap7_tech_m7.lef || status=1; \
 	$(PYTHON) scripts/spare_cells.py --def $(G7200_PNR_DIR)/final.def --added $(G7200_PNR_DIR)/spares.csv \
 	  --csv runs/spare_cells_7200.csv || status=1; \
 	exit $$status

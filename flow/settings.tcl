@@ -35,18 +35,21 @@ set tap_distance  25
 set pin_spacing_tracks 2
 set ring_band_height   24.0                 ;# west and east pins of the ring, from the north corner
 set pin_corner_keepout 3.0
+# The pin slots are counted from release 1.0's first straps, so that every
+# pin keeps its place while the straps change width.
+set pin_keepout_widths {M5 0.216 M6 0.416 M7 0.60}
 
 # POWER GRID
 set power_pins    {^VDD$}
 set ground_pins   {^VSS$}
 set rail_width    0.018
-set m5_width      0.216                     ;# the macro row's drop is spent on M5 to M7 (runs/r09)
+set m5_width      0.312                     ;# takes back the drop of the narrower M6 and M7 straps (runs/r17)
 set m5_pitch      2.7
 set m5_offset     0.3
-set m6_width      0.416
+set m6_width      0.288                     ;# 17.4% of the M6 tracks, under the 20% limit
 set m6_pitch      5.4
 set m6_offset     0.513
-set m7_width      0.60                      ;# 28.7% of the M7 tracks, under the 30% limit
+set m7_width      0.544                     ;# 29.9% of the M7 tracks, under the 30% limit
 set m7_pitch      4.86
 set m7_offset     1.35
 set m67_cut_pitch 0.078                     ;# V6 cuts 46 nm apart; the default array breaks V6 spacing

@@ -8,14 +8,12 @@
 set ::UCLK_PERIOD 1111
 
 # POWER GRID
-# The same bumps carry about 9% more current (runs/r13): the straps widen
-# towards their track shares.
+# The same bumps carry about 9% more current (runs/r13). M5 keeps its wider
+# straps, and M6 takes the widest strap of its width table on a wider pitch,
+# which holds the layer's conductance within its 20% of the tracks (runs/r17).
 set m5_width      0.312
-set m6_width      0.416
-set m7_width      0.62
-# The pin slots are still counted from release 1.0's straps, so that every
-# pin stays where it is in the slot.
-set pin_keepout_widths {M5 0.216 M6 0.416 M7 0.60}
+set m6_width      0.544                     ;# 19.8% of the M6 tracks
+set m6_pitch      7.29
 
 # PORT BUFFERS
 # Each port's own buffer, LVT, with no buffer of global placement's between

@@ -1,8 +1,8 @@
 # SETTINGS OF RELEASE 3.0 (home_agent_e80)
 # Sourced after flow/settings.tcl through PNR_SETTINGS. The derivative runs
-# at the block's 800 MHz with release 1.0's grid, and takes release 2.0's
-# settings for spares, port buffers, the Vt plan, the gated register-file
-# clocks and hold repair. Each value differs from release 1.0's for a
+# at the block's 800 MHz with release 1.0's M6 and M7 straps, and takes
+# release 2.0's settings for spares, port buffers, the Vt plan, the gated
+# register-file clocks and hold repair. Each value differs from release 1.0's for a
 # reason given here and in runs/.
 
 # LIBRARIES
@@ -12,6 +12,11 @@ set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 # From the level's first synthesis at 50% utilization (doc/plan.rst).
 set core_width    232.686                   ;# 4,309 sites
 set core_height   145.53                    ;# 539 rows
+
+# POWER GRID
+# At this level's lower power density the drop has room, so M5 keeps its
+# first straps and leaves the tracks to the routing (runs/r17).
+set m5_width      0.216
 
 # PORT BUFFERS
 set port_buffers_at_pins 1

@@ -97,6 +97,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="output folder of a whole sign-off run")
     parser.add_argument("--sources", required=True, help="the configuration's power sources (TOML)")
     parser.add_argument("--record", required=True, help="runs/signoff.csv")
+    parser.add_argument("--lef", required=True, help="technology LEF of the stack, for the spacing rules")
     parser.add_argument("--name", default="home_agent", help="configuration name of the record's rows")
     parser.add_argument("--limit-pct", type=float, default=3.0)
     parser.add_argument("--macro", nargs="+", default=["fakeregfile_128x64"], help="register-file masters")
@@ -113,7 +114,11 @@ def main():
         tracks, core, wires = grid_share.read_def(args.def_file)
     except grid_share.Unreadable as error:
         fail(str(error))
-    shares = grid_share.shares(tracks, core, wires)
+    try:
+        rules = grid_share.read_rules(args.lef)
+    except grid_share.Unreadable as error:
+        fail(str(error))
+    shares = grid_share.shares(tracks, core, wires, rules)
     missing = [f"M{n}" for n in range(1, 8) if f"M{n}" not in shares]
     if missing:
         fail(f"no tracks on {', '.join(missing)} in {args.def_file}")

@@ -4,15 +4,48 @@ import re
 import sys
 
 LIMITS = {"M6": 0.20, "M7": 0.30}
-# Least wire width and spacing of each layer, from the technology LEF
-WIRE_RULES = {"M1": (0.018, 0.018), "M2": (0.018, 0.018), "M3": (0.018, 0.018),
-              "M4": (0.024, 0.024), "M5": (0.024, 0.024), "M6": (0.032, 0.032), "M7": (0.032, 0.032)}
 # The axis along which each layer's tracks are spaced: X for vertical layers.
 DIRECTIONS = {"M1": "X", "M2": "Y", "M3": "X", "M4": "Y", "M5": "X", "M6": "Y", "M7": "X"}
 
 
 class Unreadable(Exception):
     pass
+
+
+def read_rules(path):
+    """Least width and the spacing table of each routing layer, from the technology LEF."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error}")
+    rules = {}
+    for layer, body in re.findall(r"^LAYER\s+(M\d)\s*$(.*?)^END\s+\1\s*$", text, re.MULTILINE | re.DOTALL):
+        body = re.sub(r"#.*", "", body)
+        width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.MULTILINE)
+        spacing = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.MULTILINE)
+        if not width or not spacing:
+            raise Unreadable(f"{path}: no WIDTH or SPACING on {layer}")
+        table = [(0.0, float(spacing.group(1)))]
+        found = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH\s+([\d.\s]+?)((?:\s*WIDTH\s+[\d.\s]+)+);", body)
+        if found:
+            if len(found.group(1).split()) != 1:
+                raise Unreadable(f"{path}: the spacing table of {layer} has more than one run length")
+            table = [(float(row_width), float(row_spacing)) for row_width, row_spacing
+                     in re.findall(r"WIDTH\s+([\d.]+)\s+([\d.]+)", found.group(2))]
+        elif "SPACINGTABLE" in body:
+            raise Unreadable(f"{path}: unread spacing table on {layer}")
+        rules[layer] = (float(width.group(1)), sorted(table))
+    return rules
+
+
+def spacing_to(rules, layer, width):
+    """Spacing that a least-width wire keeps to a wire of the given width."""
+    spacing = None
+    for row_width, row_spacing in rules[layer][1]:
+        if width >= row_width:
+            spacing = row_spacing
+    return spacing
 
 
 def read_def(path):
@@ -50,12 +83,12 @@ def read_def(path):
     return tracks, core, wires
 
 
-def shares(tracks, core, wires):
+def shares(tracks, core, wires, rules):
     result = {}
     for layer, coords in sorted(tracks.items()):
-        if layer not in WIRE_RULES:
+        if layer not in rules:
             continue
-        width_min, spacing = WIRE_RULES[layer]
+        width_min = rules[layer][0]
         horizontal = DIRECTIONS[layer] == "Y"
         low, high = (core[1], core[3]) if horizontal else (core[0], core[2])
         span = (core[2] - core[0]) if horizontal else (core[3] - core[1])
@@ -64,7 +97,8 @@ def shares(tracks, core, wires):
         for wire_layer, width, x1, y1, x2, y2 in wires:
             if wire_layer != layer:
                 continue
-            reach = width / 2 + spacing + width_min / 2
+            # The wider the supply wire, the wider the spacing that the table asks.
+            reach = width / 2 + spacing_to(rules, layer, max(width, width_min)) + width_min / 2
             if horizontal and y1 == y2:
                 centre, length = y1, abs(x2 - x1)
             elif not horizontal and x1 == x2:
@@ -85,19 +119,21 @@ def shares(tracks, core, wires):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", required=True, help="technology LEF of the stack")
     args = parser.parse_args()
     try:
+        rules = read_rules(args.lef)
         tracks, core, wires = read_def(args.def_file)
     except Unreadable as error:
         print(f"grid_share: FAIL, {error}", file=sys.stderr)
         return 2
-    missing = [layer for layer in LIMITS if layer not in tracks]
+    missing = [layer for layer in LIMITS if layer not in tracks or layer not in rules]
     if missing or not wires:
         print(f"grid_share: FAIL, no tracks on {missing} or no supply wires", file=sys.stderr)
         return 2
 
     failed = []
-    for layer, share in shares(tracks, core, wires).items():
+    for layer, share in shares(tracks, core, wires, rules).items():
         limit = LIMITS.get(layer)
         verdict = "" if limit is None else (" (limit %.0f%%)" % (100 * limit))
         if limit is not None and share > limit:
