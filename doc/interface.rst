@@ -389,7 +389,8 @@ fab_req_ready_wb  two entries are free, counting the pipeline
 fab_wdat_ready    a write-data slot is free, or beat 1 of the current line
                   is due
 mc_rdat_ready     a read-return slot is free, or beat 1 is due
-snp_rsp_ready     the response input register has room
+snp_rsp_ready     the response queue (two beats) is empty or holds one response
+                  without data, or beat 1 is due
 ================  ==============================================================
 
 - Reads take at most N_ENTRIES - WB_RESERVE entries. A table full of

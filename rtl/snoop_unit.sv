@@ -256,12 +256,14 @@ module snoop_unit #(
   logic [1:0]         count;
   logic [1:0]         count_next;
   logic               write_slot;
+  logic               next_beat;    // beat number at the head in the next cycle
 
   assign snp_rsp_ready = ready_q & ~rst;
   assign push          = snp_rsp_valid && snp_rsp_ready;
   assign count         = 2'(queue_valid[0]) + 2'(queue_valid[1]);
   assign count_next    = count + 2'(push) - 2'(pop);
   assign write_slot    = (count - 2'(pop)) == 2'd1;
+  assign next_beat     = push ? snp_rsp_beat : (pop ? queue_beat[1] : queue_beat[0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -270,7 +272,11 @@ module snoop_unit #(
     end else begin
       queue_valid[0] <= count_next != 2'd0;
       queue_valid[1] <= count_next == 2'd2;
-      ready_q        <= count_next < 2'd2;
+      // Ready only while the queue holds at most one beat 0. A response
+      // without data then leaves in the next cycle, and beat 0 of a data
+      // response keeps the other place for its beat 1. A beat 1 can wait
+      // for the write port, which memory beats take first.
+      ready_q        <= (count_next == 2'd0) || ((count_next == 2'd1) && !next_beat);
     end
   end
 
