@@ -162,9 +162,19 @@ module tracker #(
   logic                retire_q;
   logic [N-1:0]        retire_onehot;
   logic [6:0]          retire_index;
+  logic                retire_was_head;
+  logic                retire_was_tail;
+  logic [6:0]          retire_prev;
+  logic [N-1:0]        retire_prev_onehot;
   logic [N-1:0]        retiring;
+  logic                retire_head;
+  logic                retire_inner;      // a merged writeback leaves from inside its chain
+  logic [N-1:0]        inner_new_tail;
 
-  assign retiring = retire_q ? retire_onehot : '0;
+  assign retiring       = retire_q ? retire_onehot : '0;
+  assign retire_head    = retire_q && retire_was_head;
+  assign retire_inner   = retire_q && !retire_was_head;
+  assign inner_new_tail = (retire_inner && retire_was_tail) ? retire_prev_onehot : '0;
 
   // C1: CAM MATCH AND ALLOCATE
   logic                c1_valid;
@@ -194,11 +204,13 @@ module tracker #(
   logic [6:0]          cam_prev;
 
   // The request allocated last cycle is not in the CAM yet, so it is compared here.
+  // A merged writeback that retires as a tail hands the tail to the entry ahead
+  // of it a cycle before that entry's tail bit is written.
   always_comb begin
     for (int i = 0; i < N; i++) begin
       addr_equal[i] = entry_addr[i] == req_addr[i / 16];
     end
-    tail_match = addr_equal & valid & tail & ~retiring;
+    tail_match = addr_equal & valid & (tail | inner_new_tail) & ~retiring;
     head_match = addr_equal & valid & head & ~retiring;
     prev_match = c1_valid && (c1_addr_compare == req_addr[0]);
     cam_hit    = prev_match || (tail_match != '0);
@@ -247,18 +259,26 @@ module tracker #(
   end
 
   // C2: ENTRY WRITE
+  logic [N-1:0]        behind_retiring;
   logic [N-1:0]        follower;
+  logic [N-1:0]        close_up;
+  logic                c1_behind_retiring;
   logic                c1_follows;
   logic                c1_new_head;
+  logic [6:0]          c1_link_prev;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      follower[i] = retire_q && valid[i] && !head[i] && (prev[i] == retire_index);
+      behind_retiring[i] = retire_q && valid[i] && !head[i] && (prev[i] == retire_index);
     end
-    c1_follows      = retire_q && c1_valid && c1_hit && (c1_prev == retire_index);
-    new_head_index  = c1_follows ? c1_index : encode(follower);
-    c1_new_head     = !c1_hit || c1_follows;
-    write_head_ptr  = (retire_q && (c1_head_ptr == retire_index)) ? new_head_index : c1_head_ptr;
+    follower           = retire_head ? behind_retiring : '0;
+    close_up           = retire_inner ? behind_retiring : '0;
+    c1_behind_retiring = retire_q && c1_valid && c1_hit && (c1_prev == retire_index);
+    c1_follows         = retire_head && c1_behind_retiring;
+    c1_link_prev       = (retire_inner && c1_behind_retiring) ? retire_prev : c1_prev;
+    new_head_index     = c1_follows ? c1_index : encode(follower);
+    c1_new_head        = !c1_hit || c1_follows;
+    write_head_ptr     = (retire_head && (c1_head_ptr == retire_index)) ? new_head_index : c1_head_ptr;
   end
 
   assign wb_order_valid = c1_valid && c1_op[1];
@@ -465,12 +485,25 @@ module tracker #(
   end
 
   // RETIRE PICK
+  // A merged writeback retires once its CmpWb has gone, wherever it stands. The
+  // neighbours of the entry retiring now wait a cycle, so the head, tail and
+  // prev of the pick do not change at the edge that registers them.
   logic [N-1:0]        done;
+  logic [N-1:0]        retire_candidates;
   logic [N-1:0]        retire_pick;
+  logic [N-1:0]        c1_link_onehot;
+  logic [6:0]          pick_prev;
 
   always_comb begin
-    done        = valid & final_done & ~owe_rdat & ~owe_wdat & ~owe_rsp & ~write_pending;
-    retire_pick = lowest(done & head & ~retiring);
+    done              = valid & final_done & ~owe_rdat & ~owe_wdat & ~owe_rsp & ~write_pending;
+    retire_candidates = done & (head | merged) & ~retiring & ~behind_retiring
+                        & ~(retire_inner ? retire_prev_onehot : '0);
+    retire_pick       = lowest(retire_candidates);
+    c1_link_onehot    = (c1_valid && c1_hit) ? decode(c1_prev) : '0;
+    pick_prev         = '0;
+    for (int i = 0; i < N; i++) begin
+      pick_prev = pick_prev | (prev[i] & {7{retire_pick[i]}});
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -481,9 +514,14 @@ module tracker #(
     end
   end
 
+  // a request linking behind the pick at this edge ends its tail
   always_ff @(posedge clk) begin
-    retire_onehot <= retire_pick;
-    retire_index  <= encode(retire_pick);
+    retire_onehot      <= retire_pick;
+    retire_index       <= encode(retire_pick);
+    retire_was_head    <= (retire_pick & head) != '0;
+    retire_was_tail    <= (retire_pick & tail & ~c1_link_onehot) != '0;
+    retire_prev        <= pick_prev;
+    retire_prev_onehot <= decode(pick_prev);
   end
 
   assign retire_valid = retire_q;
@@ -559,8 +597,14 @@ module tracker #(
         if (follower[i]) begin
           head[i] <= 1'b1;
         end
-        if (retire_q && entry_op[i][1] && (entry_link[i] == retire_index)) begin
+        if (retire_head && entry_op[i][1] && (entry_link[i] == retire_index)) begin
           entry_link[i] <= new_head_index;
+        end
+        if (close_up[i]) begin
+          prev[i] <= retire_prev;
+        end
+        if (inner_new_tail[i] && !c1_behind_retiring) begin
+          tail[i] <= 1'b1;
         end
 
         // issue
@@ -664,7 +708,7 @@ module tracker #(
           valid[i]               <= 1'b1;
           head[i]                <= c1_new_head;
           tail[i]                <= 1'b1;
-          prev[i]                <= c1_prev;
+          prev[i]                <= c1_link_prev;
           entry_link[i]                <= write_head_ptr;
           read_issued[i]         <= 1'b0;
           write_pending[i]       <= 1'b0;
