@@ -328,7 +328,9 @@ ports and buffers.
   written at allocation, not from the tail flags, which lag by a cycle.
 - An entry retires once its data has gone to the requester, its memory
   write command and write data have been sent, every snoop has been
-  answered, and its completion has been sent.
+  answered, and its completion has been sent. Only a head retires, except
+  a merged writeback, which leaves its chain and frees its entry once its
+  CmpWb has been sent, wherever it stands.
 - A waiting writeback of the snooped owner is taken by the merge even if
   other requests stand between it and the head.
 - Only a writeback that the owner announced with RspIWb is merged. A
