@@ -23,6 +23,7 @@ include b0/b0.mk
 include b0/verify.mk
 include e80/e80.mk
 include e80/verify.mk
+include tests/rules.mk
 
 SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
