@@ -268,7 +268,7 @@ views: eco-final g7200-final e7200-final b0-final e80-final
 	  VIEWS_DIR=build/views-7200 CHECKS_DIR=$(G7200_DIR)/checks VIEW_SIGNOFF=$(G7200_SIGNOFF) \
 	  VIEW_NAME=$(TOP)_7200 VIEW_SOURCES=signoff/$(TOP)_7200.power.toml || status=1; \
 	$(MAKE) --no-print-directory view-files PNR_DIR=$(E7200_PNR_DIR) PNR_SETTINGS=$(G7200_SETTINGS) \
-	  VIEW_STAGE=9_eco VIEWS_DIR=build/views-7200-eco CHECKS_DIR=$(E7200_DIR)/checks \
+	  VIEWS_DIR=build/views-7200-eco CHECKS_DIR=$(E7200_DIR)/checks \
 	  VIEW_SIGNOFF=$(E7200_SIGNOFF) VIEW_NAME=$(TOP)_7200_eco VIEW_SOURCES=signoff/$(TOP)_7200.power.toml \
 	  || status=1; \
 	$(MAKE) --no-print-directory view-files PNR_DIR=$(B0_PNR_DIR) PNR_SETTINGS=$(B0_SETTINGS) \

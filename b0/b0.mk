@@ -158,7 +158,7 @@ b0-macro-clocks:
 	@mkdir -p $(B0_COMPARE_DIR)
 	@for corner in SS FF; do \
 	  for layout in eco,$(ECO_PNR_DIR),9_eco,9_eco,- g7200,$(G7200_PNR_DIR),8_eco,7_route,$(G7200_SETTINGS) \
-	                e7200,$(E7200_PNR_DIR),9_eco,9_eco,$(G7200_SETTINGS) b0,$(B0_PNR_DIR),8_eco,7_route,$(B0_SETTINGS); do \
+	                e7200,$(E7200_PNR_DIR),8_eco,7_route,$(G7200_SETTINGS) b0,$(B0_PNR_DIR),8_eco,7_route,$(B0_SETTINGS); do \
 	    name=$$(echo $$layout | cut -d, -f1); dir=$$(echo $$layout | cut -d, -f2); \
 	    stage=$$(echo $$layout | cut -d, -f3); spef=$$(echo $$layout | cut -d, -f4); \
 	    settings=$$(echo $$layout | cut -d, -f5); \

@@ -2,41 +2,20 @@ include = ["signoff/home_agent_7200.limits.toml", "signoff/home_agent_7200.power
 name = "home_agent_7200_eco"
 design = "build/e7200/design.json"
 
-# Release 1.3: release 1.2's layout of the 900 MHz grade with the ID version
-# and the CONTROL register made of its spare cells by eco/layout_7200.tcl,
-# metal only. The sources are the patched copy that make e7200-src writes;
-# the bench runs at +period_ns=1.111, the workload's activity with them.
+# Release 1.3: the 900 MHz grade with the ID version and the CONTROL
+# register, laid out by the grade's flow in release 1.2's slot. The sources
+# are the patched copy that make e7200-src writes; the bench runs at
+# +period_ns=1.111, the workload's activity with them.
 [files]
 synth = "build/e7200/synth/home_agent.v"
 def = "build/e7200/pnr/final.def"
 gds = "build/e7200/pnr/final.gds"
 
 # FROZEN
-# Release 1.2's routed layout, as make rebuilds it; the ECO stage first
-# checks it against the committed fingerprint of the release.
+# Release 1.0's slot: its ports, pins, pin order and outline.
 [frozen]
-start = "build/g7200/pnr/final.def"     # as DEF: the sign-off reader takes no newer database schema
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-
-# GOALS OF THE CHANGE
-# Spare cells only. The stage changes the pins of 74 nets (34 of them new,
-# the rest gained or lost a load, the spare groups' tie nets among them),
-# and the router moved 4 neighbours to fit them (runs/r14_eco_7200.rst).
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 78
+start = "build/pnr/final.def"           # as DEF: the sign-off reader takes no newer database schema
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # FAULTS SEEDED IN THE CHANGE
 # The mutant draw may miss the lines of the change, so each changed line is
