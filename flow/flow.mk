@@ -240,3 +240,39 @@ closure-report:
 	    $$( [ $$net = VSS ] && echo --ground ) --row-top $(REPORT_ROW_TOP) | tee $(REPORT_DIR)/ir_$$net.txt \
 	    || exit 1; \
 	done
+
+# GRID TRIALS
+# Each trial of runs/trials/grid_trials.txt rebuilds the grid of a level's
+# placed database with its straps and solves both rails at TT, with a
+# uniform activity scaled to the level's sign-off power (scripts/grid_trial.tcl).
+# The table gives the track share of M5 to M7 and the worst drop of each rail.
+GRID_TRIALS      ?= runs/trials/grid_trials.txt
+GRID_TRIAL_DIR   ?= build/grid-trials
+GRID_TRIAL_LEVEL ?= block g7200
+
+.PHONY: grid-trials
+grid-trials:
+	@mkdir -p $(GRID_TRIAL_DIR)
+	@for level in $(GRID_TRIAL_LEVEL); do \
+	  case $$level in \
+	    block) dir=build/pnr; netlist=build/synth/$(TOP).v; settings=; name=$(TOP);; \
+	    g7200) dir=build/g7200/pnr; netlist=build/g7200/synth/$(TOP).v; settings=flow/settings_7200.tcl; name=$(TOP)_7200;; \
+	    *) echo "grid-trials: no level $$level"; exit 1;; \
+	  esac; \
+	  test -f $$dir/4_place.odb || { echo "grid-trials: no $$dir/4_place.odb"; exit 1; }; \
+	  power=$$(awk -F, -v name=$$name '$$1 == name && $$2 == "power_mw" {print $$3 / 1000}' runs/signoff.csv); \
+	  test -n "$$power" || { echo "grid-trials: no power_mw of $$name in runs/signoff.csv"; exit 1; }; \
+	  { if [ -n "$$settings" ]; then echo "source [file normalize $$settings]"; fi; echo "set corners {TT}"; } \
+	    > $(GRID_TRIAL_DIR)/$$level.tcl; \
+	  grep "^$$level " $(GRID_TRIALS) | while read -r _ trial straps; do \
+	    out=$(GRID_TRIAL_DIR)/$$level-$$trial; rm -rf $$out && mkdir -p $$out && cp $$dir/4_place.odb $$out/; \
+	    FLOW_HOME=$(FLOW_HOME) STACK_DIR=$(STACK_DIR) RESULTS_DIR=$$out NETLIST=$$netlist SDC_FILES="$(PNR_SDC)" \
+	      PNR_SETTINGS=$(GRID_TRIAL_DIR)/$$level.tcl PNR_HOOKS=$(PNR_HOOKS) GRID_TRIAL="$$straps" IR_POWER_W=$$power \
+	      $(PNR) scripts/grid_trial.tcl > $$out/trial.log 2>&1 \
+	      || { tail -5 $$out/trial.log; echo "grid-trials: $$level $$trial failed"; exit 1; }; \
+	    drops=$$(grep 'Worstcase IR drop' $$out/trial.log | awk '{printf " %.1f", $$4 * 1000}'); \
+	    share=$$($(PYTHON) scripts/grid_share.py --def $$out/trial.def --lef $(STACK_DIR)/asap7_tech_m7.lef \
+	      | awk '/^M[567]:/ {printf " %s", $$2}'); \
+	    echo "$$level $$trial: M5 M6 M7$$share, VDD VSS mV$$drops"; \
+	  done || exit 1; \
+	done
