@@ -29,7 +29,8 @@ Conventions
 - A two-beat message (line data) is sent as beat 0, then beat 1, and the
   beats of two messages never interleave on one link. Into the block,
   beat 1 follows beat 0 in the next cycle: the block keeps ready at 1 for
-  it after accepting beat 0.
+  it after accepting beat 0. The block takes the tag, directory, opcode
+  and socket of a two-beat message from beat 0 and ignores them on beat 1.
 - Addresses are 40-bit line addresses (byte address bits 45:6).
 - Socket numbers on the fabric and in the directory are the same,
   0 to 3. The socket map translates them to link socket IDs on ``snp_``.
@@ -211,8 +212,10 @@ answered with Err, as in the Err rows under Transactions, and counts two
 protocol errors. A WbOtoI that reads one takes its own Err row and also
 counts two. WbMtoI does not read the directory.
 
-Both errors of a read are counted at the same edge. A WbOtoI whose data
-comes after its directory counts one at each of its two passes.
+Both errors of a read are counted at the same edge. A WbOtoI that reads
+an invalid code and whose data comes after its directory counts one at
+each of its two passes. A WbOtoI that reads a valid code other than
+O{R; V} counts one.
 
 A read does not repair an invalid code. Every later RdShared, RdOwn or
 WbOtoI of the line is answered with Err in the same way, until a WbMtoI
@@ -276,10 +279,12 @@ snooped owner after RspIWb; the snoop data of the owner after RspFwdO or
 RspFwdI; the line read from memory. Snoop data from a socket other than
 the recorded owner is dropped and counted as a protocol error. So is a
 response that its snoop does not allow (RspS or RspFwdO to SnpInv), which
-is then handled as RspI. RspIWb from a socket other than the recorded
-owner is handled as RspI. A response with an unknown opcode, one that
+is then handled as RspI. A response that breaks both rules counts two
+errors. RspIWb from a socket other than the recorded owner is handled as
+RspI and is not counted. A response with an unknown opcode, one that
 answers no open snoop, and a stray beat 1 are dropped and counted as
-protocol errors.
+protocol errors. A data response that answers no open snoop counts one
+error for both beats.
 
 A memory write is issued when the new directory differs from the one
 read, or when dirty data must reach memory (RspFwdI, RspIWb, every
@@ -330,7 +335,10 @@ ports and buffers.
   write command and write data have been sent, every snoop has been
   answered, and its completion has been sent. Only a head retires, except
   a merged writeback, which leaves its chain and frees its entry once its
-  CmpWb has been sent, wherever it stands.
+  CmpWb has been sent, wherever it stands. Entries retire one per cycle.
+  A retired entry's place shows on the readies at most two uclk edges
+  after its last transfer, one edge later for each entry that retires
+  before it.
 - A waiting writeback of the snooped owner is taken by the merge even if
   other requests stand between it and the head.
 - Only a writeback that the owner announced with RspIWb is merged. A
@@ -348,6 +356,9 @@ Requester rules
 
 The block relies on these rules, and the testbench's agents keep them.
 
+- The rules hold for each socket as a whole. A socket may have several
+  requests to one line outstanding, and each is resolved in arrival order
+  by the table.
 - A caching agent sends no read for a line while its own writeback of
   that line is unanswered. A read from the recorded M owner, or RdShared
   from the recorded O owner, is therefore an error.
@@ -385,8 +396,8 @@ ready             is 1 when
 ================  ==============================================================
 fab_req_ready_rd  two of the N_ENTRIES - WB_RESERVE read places are free,
                   two entries are free (both counting requests already in
-                  the pipeline), and the config response queue has two
-                  places free
+                  the pipeline), and the config response queue (four
+                  places) has two places free
 fab_req_ready_wb  two entries are free, counting the pipeline
 fab_wdat_ready    a write-data slot is free, or beat 1 of the current line
                   is due
@@ -462,7 +473,9 @@ index  name        type  reset        contents
 =====  ==========  ====  ===========  =========================================
 
 - RC counters count up by one per event while FREEZE is 0, wrap at
-  2^32, and are cleared by any CfgWr to them.
+  2^32, and are cleared by any CfgWr to them. An event counted at the
+  edge at which a CfgWr clears its counter is kept, so the counter then
+  reads 1.
 - SNOOP_EN and SOCKET_MAP read back all 32 bits written. Only bits 3:0
   and 7:0 act.
 - CONTROL keeps bit 0 alone. Bits 31:1 read 0 whatever was written.
@@ -470,7 +483,9 @@ index  name        type  reset        contents
   nothing. A CfgRd of an unused index returns 0.
 - A snoop response is taken as from the lowest socket k that maps to
   its link socket ID, in the map in force when its entry was resolved,
-  among the sockets whose snoop is still unanswered.
+  among the sockets whose snoop is still unanswered. A snoop is open from
+  its transfer on ``snp_req_`` until it is answered. A response to a
+  snoop that has been resolved but has not yet transferred is forbidden.
 - A SNOOP_EN or SOCKET_MAP write applies to resolutions made after the
   write is answered. Snoops already issued are counted and answered as
   issued.
@@ -615,8 +630,8 @@ Feed-through
 
 ``ring_in_data`` with ``ring_in_valid`` at a rising rclk edge appears on
 ``ring_out_data`` with ``ring_out_valid`` two rclk cycles later, every
-beat exactly once, with gaps kept. ``ring_out_data`` is held when no beat
-passes, and its value is not defined while ``ring_out_valid`` is 0.
+beat exactly once, with gaps kept. ``ring_out_data`` changes only when a
+beat leaves. Its value before the first beat is not defined.
 
 Scan
 ----
