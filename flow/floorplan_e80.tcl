@@ -207,11 +207,11 @@ proc strap_keepouts {layer} {
   }
   set name [string tolower $layer]
   set width [set ::${name}_width]
-  if {[info exists ::pin_keepout_widths] && [dict exists $::pin_keepout_widths $layer]} {
-    set width [dict get $::pin_keepout_widths $layer]
-  }
   set pitch [set ::${name}_pitch]
   set offset [set ::${name}_offset]
+  if {[info exists ::pin_slot_straps] && [dict exists $::pin_slot_straps $layer]} {
+    lassign [dict get $::pin_slot_straps $layer] width pitch offset
+  }
   set span [expr {$layer eq "M6" ? $::core_height : $::core_width}]
   set keepouts {}
   set half [expr {$width / 2.0 + 0.064}]

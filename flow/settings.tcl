@@ -35,9 +35,9 @@ set tap_distance  25
 set pin_spacing_tracks 2
 set ring_band_height   24.0                 ;# west and east pins of the ring, from the north corner
 set pin_corner_keepout 3.0
-# The pin slots are counted from release 1.0's first straps, so that every
-# pin keeps its place while the straps change width.
-set pin_keepout_widths {M5 0.216 M6 0.416 M7 0.60}
+# The pin slots are counted from release 1.0's first straps (width, pitch
+# and offset), so that every pin keeps its place while the grid changes.
+set pin_slot_straps {M5 {0.216 2.7 0.3} M6 {0.416 5.4 0.513} M7 {0.60 4.86 1.35}}
 
 # POWER GRID
 set power_pins    {^VDD$}
