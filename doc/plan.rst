@@ -688,16 +688,31 @@ logic above. Solving the grid with each layer in turn at a hundredth of
 its resistance (run 09) showed that M5, M6 and M7 carry most of it (65%,
 65% and 78%, overlapping), and M1 to M4 and every via 4% or less: the
 macro row's current spreads from the sparse bumps through the upper
-straps. M6 was already at 19.1% of its tracks, so the straps of the two
-others were widened:
+straps.
+
+A track counts as taken when a least-width wire on it would break the
+spacing to a strap. The stack keeps the kit's spacing table on M4 to M7,
+which asks 0.072 µm beside any wire wider than the least width, so a
+strap of width w takes the tracks within w/2 + 0.088 µm of its centre
+(``scripts/grid_share.py`` reads the table from the LEF). Each width is
+one of its layer's width table (0.032, 0.16, 0.288, 0.416, 0.544 µm on M6
+and M7). M6 and M7 are narrowed to their limits, and M5, which has no
+limit, is widened to take back the drop (run 17, with the grid trials of
+``make grid-trials``):
 
 ======  =========================================  ======================
-layer   straps (run 09)                            share of the tracks
+layer   straps (run 17)                            share of the tracks
 ======  =========================================  ======================
-M7      0.60 µm, one pair every 4.86 µm            28.7% (limit 30%)
-M6      0.416 µm, one pair every 5.4 µm            19.1% (limit 20%)
-M5      0.216 µm, one pair every 2.7 µm            21.2% (no limit)
+M7      0.544 µm, one pair every 4.86 µm           29.9% (limit 30%)
+M6      0.288 µm, one pair every 5.4 µm            17.4% (limit 20%)
+M5      0.312 µm, one pair every 2.7 µm            35.4% (no limit)
 ======  =========================================  ======================
+
+In the trials on one placement, M6 and M7 narrowed alone raise the worst
+drop by 15 to 20%, and the wider M5 brings it back to within 2% on VSS
+and 9% on VDD of the grid that runs 09 to 16 used (M7 0.60 µm, M6 0.416
+µm, M5 0.216 µm, which took 32.0% and 22.2% of the tracks by this count).
+The pin slots are counted from those first straps, so no pin moved.
 
 The specification measures the drop from the bump points on M7, which
 land on the block's own straps, so the block's figure is the whole
@@ -797,9 +812,10 @@ figures up 12.5% and the 2 mW per macro fixed, the total rises about 9%,
 to about 75 mW. At 68.7 mW the 800 MHz block dropped 2.27% at the nominal
 bump offset and 2.76% (VSS) at the worst offset of the bump rule, which
 scales to about 3.0% at 900 MHz. The bump rule stays, so the grid takes
-the difference. M6 is already at 19.1% of its tracks, and its next legal
-width (0.544 µm) would pass 20%, so M6 stays. M7 widens to 0.62 µm
-(29.7% of 30%) and M5 to 0.312 µm (28.2%, no limit).
+the difference. M7 keeps the block's 0.544 µm straps (29.9%), M5 keeps
+0.312 µm, and M6 takes its widest strap, 0.544 µm, on a pair pitch of
+7.29 µm (19.8%), which keeps most of the layer's conductance within its
+share (run 17).
 
 Spare cells let a later change of this grade be made in metal only.
 About 1% of the logic cells stand in groups on a 10 x 7 grid over the
@@ -822,7 +838,11 @@ Metal-only ECO of the 7200 grade
 
 Release 1.3 (``home_agent_7200_eco``) gives the grade an ID of version 2
 and the CONTROL register, whose FREEZE bit holds the five event counters
-(``doc/interface.rst``). The base layers of release 1.2 are fixed, so
+(``doc/interface.rst``). Since run 17 its sources are laid out by the
+grade's flow in release 1.2's slot, because the mended RTL of that run
+changed release 1.2's base layers and the ECO's function finder no
+longer finds its nets on the new netlist. The ECO below builds from
+commit ``96af5d0``. There the base layers of release 1.2 are fixed, so
 the change is made of its spare cells and routed in metal and vias
 alone. The sources are release 1.1's with a further RTL and bench patch
 in ``eco/``, applied to a copy. The layout stage
