@@ -87,6 +87,10 @@ module merged_wb_tb;
   localparam int WB_RESERVE = 8;
   localparam int LATENCY    = 24;   // memory round trip in cycles
 
+  // request against the CmpWb, in cycles, around the retire pick
+  localparam int LINK_OFFSET_FIRST = -3;
+  localparam int LINK_OFFSET_LAST  = 1;
+
   localparam logic [3:0] REQ_RD_SHARED = 4'h0;
   localparam logic [3:0] REQ_RD_OWN    = 4'h1;
   localparam logic [3:0] REQ_WB_M_TO_I = 4'h2;
@@ -329,9 +333,9 @@ module merged_wb_tb;
       fail($sformatf("unexpected response %0d to socket %0d txn %0d", fab_rsp_op, fab_rsp_socket, fab_rsp_txn));
       return;
     end
-    if (fab_rsp_op != expected[key].op) begin
+    if (fab_rsp_op !== expected[key].op) begin
       fail($sformatf("%s answered with %0d, expected %0d", expected[key].what, fab_rsp_op, expected[key].op));
-    end else if (fab_rsp_op == RSP_CFG_RD_ACK && fab_rsp_cfg_data[7:0] != expected[key].cfg_low) begin
+    end else if (fab_rsp_op == RSP_CFG_RD_ACK && fab_rsp_cfg_data[7:0] !== expected[key].cfg_low) begin
       fail($sformatf("%s read %08h, N_ENTRIES %0d expected", expected[key].what, fab_rsp_cfg_data, expected[key].cfg_low));
     end
     expected[key].done = 1'b1;
@@ -345,7 +349,7 @@ module merged_wb_tb;
       fail($sformatf("unexpected line beat to socket %0d txn %0d", fab_rdat_socket, fab_rdat_txn));
       return;
     end
-    if (fab_rdat_state != expected[key].state) begin
+    if (fab_rdat_state !== expected[key].state) begin
       fail($sformatf("%s granted state %0d, expected %0d", expected[key].what, fab_rdat_state, expected[key].state));
     end
     if (!fab_rdat_beat) begin
@@ -354,7 +358,7 @@ module merged_wb_tb;
       expected[key].beat0 = fab_rdat_data;
     end else begin
       if (!expected[key].beat0_seen) fail($sformatf("%s: beat 1 before beat 0", expected[key].what));
-      if ({fab_rdat_data, expected[key].beat0} != expected[key].data) begin
+      if ({fab_rdat_data, expected[key].beat0} !== expected[key].data) begin
         fail($sformatf("%s got the wrong line data", expected[key].what));
       end
       expected[key].done = 1'b1;
@@ -560,16 +564,16 @@ module merged_wb_tb;
   endtask
 
   function automatic void check_snoop(input snoop_t snoop, input logic op, input logic [1:0] state, input string what);
-    if (snoop.op != op || snoop.state != state) begin
+    if (snoop.op !== op || snoop.state !== state) begin
       fail($sformatf("%s: snoop op %0d state %0d, expected op %0d state %0d", what, snoop.op, snoop.state, op, state));
     end
   endfunction
 
   function automatic void check_memory(input logic [39:0] addr, input logic [5:0] dir, input logic [511:0] data,
                                        input string what);
-    if (!mem_dir.exists(addr) || mem_dir[addr] != dir) begin
+    if (!mem_dir.exists(addr) || mem_dir[addr] !== dir) begin
       fail($sformatf("%s: directory %06b in memory, expected %06b", what, mem_dir.exists(addr) ? mem_dir[addr] : 6'h3f, dir));
-    end else if (mem_data[addr] != data) begin
+    end else if (mem_data[addr] !== data) begin
       fail($sformatf("%s: wrong data in memory", what));
     end
   endfunction
@@ -903,6 +907,344 @@ module merged_wb_tb;
     end_case();
   endtask
 
+  // PARKED LINES
+  // A parked line is a RdShared from socket 2 of a line that socket 0 holds
+  // in M, left on its snoop, with socket 0's WbMtoI of the line behind it or
+  // not. Parked lines fill the entries below the one that a run is after,
+  // in the order they are requested. Letting a line go frees its entries:
+  // socket 0 answers RspFwdI, or RspIWb when its writeback is there.
+  typedef struct {
+    logic [39:0] addr;
+    int          read_key;
+    bit          wb;
+    bit          let_go;
+    bit          seen;
+    snoop_t      snoop;
+    logic [3:0]  sharers;      // holders at the end
+  } parked_t;
+
+  parked_t parked [$];
+
+  function automatic void park_read(input logic [39:0] addr);
+    parked_t line;
+    preload(addr, dir_modified(2'd0), line_data(addr, 8'hee));
+    line.addr = addr;
+    line.read_key = request(REQ_RD_SHARED, 2'd2, addr);
+    line.wb = 1'b0;
+    line.let_go = 1'b0;
+    line.seen = 1'b0;
+    line.snoop = '{op: 1'b0, socket: '0, state: '0, tag: '0, addr: '0};
+    line.sharers = 4'b0100;
+    expect_line(line.read_key, STATE_S, line_data(addr, 8'd0), $sformatf("parked RdShared of line %010h", addr));
+    parked.push_back(line);
+  endfunction
+
+  function automatic void park_writeback(input int k);
+    int key;
+    key = request(REQ_WB_M_TO_I, 2'd0, parked[k].addr);
+    expect_response(key, RSP_CMP_WB, $sformatf("parked WbMtoI of line %010h", parked[k].addr));
+    send_line(line_data(parked[k].addr, 8'd0));
+    parked[k].wb = 1'b1;
+  endfunction
+
+  // Reads of lines from base on while reads are left, then writebacks
+  // behind this call's reads.
+  function automatic void park(input int count, input int reads, input logic [39:0] base);
+    int first;
+    first = parked.size();
+    if (reads > count) reads = count;
+    if (count - reads > reads) begin
+      fail($sformatf("%0d parked entries need more than %0d reads", count, reads));
+      reads = (count + 1) / 2;
+    end
+    for (int j = 0; j < count; j++) begin
+      if (j < reads) park_read(base + 40'(j));
+      else park_writeback(first + j - reads);
+    end
+  endfunction
+
+  task automatic parked_snoop(input int k);
+    snoop_t snoop;
+    if (!parked[k].seen) begin
+      wait_snoop(parked[k].addr, 2'd0, snoop);
+      parked[k].snoop = snoop;
+      parked[k].seen = 1'b1;
+    end
+  endtask
+
+  task automatic let_go(input int k);
+    parked_snoop(k);
+    if (parked[k].wb) begin
+      answer(SNP_RSP_I_WB, 2'd0, parked[k].snoop.tag);
+    end else begin
+      answer_with_line(SNP_RSP_FWD_I, 2'd0, parked[k].snoop.tag, line_data(parked[k].addr, 8'd0));
+    end
+    parked[k].let_go = 1'b1;
+  endtask
+
+  task automatic let_all_go();
+    foreach (parked[k]) begin
+      if (!parked[k].let_go) let_go(k);
+    end
+  endtask
+
+  // Parked reads go, lowest first and never the one kept, until the table
+  // has the free entries and read places asked for. The caller counts the
+  // entries and reads that are not parked.
+  task automatic make_room(input int free_entries, input int free_reads, input int other_entries,
+                           input int other_reads, input int kept);
+    int used_entries;
+    int used_reads;
+    used_entries = other_entries;
+    used_reads = other_reads;
+    foreach (parked[k]) begin
+      if (!parked[k].let_go) begin
+        used_entries += parked[k].wb ? 2 : 1;
+        used_reads++;
+      end
+    end
+    foreach (parked[k]) begin
+      if (entries - used_entries >= free_entries && entries - WB_RESERVE - used_reads >= free_reads) break;
+      if (!parked[k].let_go && !parked[k].wb && k != kept) begin
+        let_go(k);
+        wait_done(parked[k].read_key);
+        used_entries--;
+        used_reads--;
+      end
+    end
+    wait_cycles(6);
+  endtask
+
+  function automatic void check_parked();
+    foreach (parked[k]) begin
+      check_memory(parked[k].addr, dir_shared(parked[k].sharers), line_data(parked[k].addr, 8'd0),
+                   $sformatf("parked line %010h", parked[k].addr));
+    end
+  endfunction
+
+  // Per run: a time limit, and every snoop answered at the end.
+  string run_name = "";
+
+  task automatic start_run(input string name, input int limit);
+    run_name = name;
+    timed_out = 1'b0;
+    deadline = cycle + limit;
+    reset_block();
+    parked.delete();
+  endtask
+
+  function automatic bit end_run();
+    if (timed_out) begin
+      fail($sformatf("%s: time-out, %0d of %0d requests never completed", run_name, open_requests(), expected.num()));
+    end else if (snoops.size() > 0) begin
+      fail($sformatf("%s: %0d snoops never answered, first to socket %0d on line %010h", run_name, snoops.size(),
+                     snoops[0].socket, snoops[0].addr));
+    end
+    return case_errors == 0;
+  endfunction
+
+  // RETIREMENT AGAINST A NEW LINK, WITH THE WRITEBACK IN EVERY ENTRY
+  // As in the offsets case, a request reaches the block at a set offset
+  // from the CmpWb of a merged writeback that retires as its chain's tail:
+  // a RdShared of the same line from socket 2, which links behind the
+  // writeback, or a RdShared of another line from socket 1, which links
+  // behind that line's tail two entries above the writeback. For half
+  // the entries the two indices then differ in bit 1 alone. A RdShared
+  // from socket 3 must find the chain's one tail afterwards. The writeback
+  // is put in every entry in turn: the RdOwn and the first RdShared take
+  // entries 0 and 1 and parked lines the entries between. For entries 0
+  // and 1, four parked reads come first and the one in the writeback's
+  // entry is let go. Two parked reads follow the writeback, the second for
+  // the other line.
+  task automatic link_run(input int target, input bit other, input int offset, input logic [39:0] base);
+    logic [39:0]  addr;
+    logic [511:0] dirty;
+    snoop_t       owner_snoop;
+    snoop_t       shared_snoop;
+    int           own_key;
+    int           shared_key;
+    int           wb_key;
+    int           sweep_key;
+    int           last_key;
+    int           near;
+    string        where;
+
+    where = $sformatf("writeback in entry %0d, %s line at offset %0d", target, other ? "other" : "same", offset);
+    start_run(where, 2000 + 12 * entries);
+    addr = base;
+    dirty = line_data(addr, 8'd3);
+    preload(addr, dir_modified(2'd3), line_data(addr, 8'hee));
+    near = -1;
+
+    if (target < 2) park(4, 4, base + 40'h10);
+    own_key = request(REQ_RD_OWN, 2'd0, addr);
+    expect_line(own_key, STATE_M, dirty, $sformatf("RdOwn of line %010h", addr));
+    shared_key = request(REQ_RD_SHARED, 2'd1, addr);
+    expect_line(shared_key, STATE_S, line_data(addr, 8'd0), $sformatf("RdShared of line %010h", addr));
+    if (target < 2) begin
+      wait_accepted(shared_key);
+      let_go(target);
+      wait_done(parked[target].read_key);
+      wait_cycles(6);
+      near = target + 2;
+    end else begin
+      park(target - 2, entries - WB_RESERVE - 5, base + 40'h10);
+    end
+    wb_key = request(REQ_WB_M_TO_I, 2'd3, addr);
+    expect_response(wb_key, RSP_CMP_WB, $sformatf("writeback of line %010h", addr));
+    send_line(dirty);
+    if (other && target >= 2) begin
+      park_read(base + 40'h8);
+      park_read(base + 40'h9);
+      near = parked.size() - 1;
+    end
+    wait_accepted(wb_key);
+
+    // entries seen in the snoop tags
+    wait_snoop(addr, 2'd3, owner_snoop);
+    check_snoop(owner_snoop, SNP_INV, STATE_M, $sformatf("RdOwn of line %010h", addr));
+    if (owner_snoop.tag != 7'(target < 2 ? 4 : 0)) fail($sformatf("%s: RdOwn in entry %0d", where, owner_snoop.tag));
+    if (other) begin
+      parked_snoop(near);
+      if (parked[near].snoop.tag != 7'(target + 2)) begin
+        fail($sformatf("%s: other line in entry %0d", where, parked[near].snoop.tag));
+      end
+    end
+
+    // room for two more requests beside the RdOwn, RdShared and writeback
+    make_room(3, 3, 3, 2, near);
+    rsp_hold = 1'b1;
+    answer(SNP_RSP_I_WB, 2'd3, owner_snoop.tag);
+    wait_done(own_key);
+    while (!(fab_rsp_valid && fab_rsp_socket == 2'd3) && !timed_out) @(sampled);
+
+    if (offset < 0) begin
+      sweep_key = other ? request(REQ_RD_SHARED, 2'd1, parked[near].addr) : request(REQ_RD_SHARED, 2'd2, addr);
+      wait_cycles(-offset);
+      rsp_hold = 1'b0;
+    end else begin
+      rsp_hold = 1'b0;
+      wait_cycles(offset);
+      sweep_key = other ? request(REQ_RD_SHARED, 2'd1, parked[near].addr) : request(REQ_RD_SHARED, 2'd2, addr);
+    end
+    if (other) begin
+      expect_line(sweep_key, STATE_S, line_data(parked[near].addr, 8'd0), $sformatf("%s: RdShared of the other line", where));
+      parked[near].sharers |= 4'b0010;
+    end else begin
+      expect_line(sweep_key, STATE_S, line_data(addr, 8'd0), $sformatf("%s: RdShared", where));
+    end
+    wait_cycles(12);
+    last_key = request(REQ_RD_SHARED, 2'd3, addr);
+    expect_line(last_key, STATE_S, line_data(addr, 8'd0), $sformatf("%s: RdShared after it", where));
+
+    wait_snoop(addr, 2'd0, shared_snoop);
+    check_snoop(shared_snoop, SNP_SHARED, STATE_M, $sformatf("RdShared of line %010h", addr));
+    answer_with_line(SNP_RSP_FWD_I, 2'd0, shared_snoop.tag, line_data(addr, 8'd0));
+    let_all_go();
+    wait_all_done();
+    wait_cycles(16);
+    if (!timed_out) begin
+      check_memory(addr, dir_shared(other ? 4'b1010 : 4'b1110), line_data(addr, 8'd0), where);
+      check_parked();
+    end
+  endtask
+
+  task automatic link_case(input string name, input logic [39:0] base);
+    int runs;
+    runs = 0;
+    start_case(name, 0);
+    for (int target = 0; target < entries; target++) begin
+      for (int other = 0; other < 2; other++) begin
+        if (other && target + 2 >= entries) continue;
+        for (int offset = LINK_OFFSET_FIRST; offset <= LINK_OFFSET_LAST; offset++) begin
+          link_run(target, other[0], offset, base + 40'(runs * 'h100));
+          runs++;
+          if (!end_run()) break;
+        end
+        if (case_errors > 0) break;
+      end
+      if (case_errors > 0) break;
+    end
+    timed_out = 1'b0;
+    end_case();
+  endtask
+
+  // A MERGED READ WRITTEN BEHIND A HELD COMMAND, IN EVERY ENTRY
+  // Socket 3 answers RdOwn's snoop with RspIWb and sends its writeback
+  // while a RdShared's read command waits on the held command port, so
+  // that the RdOwn's write cannot take the command register from the
+  // resolver and waits for the issue pick. The line for socket 0 and the
+  // memory write must still carry the writeback's data. Parked lines put
+  // the RdOwn in every entry in turn, and since they hold read-return
+  // slots and write-data slots in other numbers, the RdOwn's read-return
+  // slot differs from the writeback's data slot. The writeback comes
+  // before the RspIWb in odd entries and after it in even ones.
+  task automatic held_write_run(input int target, input logic [39:0] base);
+    logic [39:0]  addr;
+    logic [39:0]  held;
+    logic [511:0] dirty;
+    snoop_t       owner_snoop;
+    int           own_key;
+    int           held_key;
+    int           wb_key;
+    int           reads;
+    string        where;
+
+    where = $sformatf("RdOwn in entry %0d", target);
+    start_run(where, 2000 + 12 * entries);
+    addr = base;
+    held = base + 40'h1;
+    dirty = line_data(addr, 8'd3);
+    preload(addr, dir_modified(2'd3), line_data(addr, 8'hee));
+    preload(held, 6'b000000, line_data(held, 8'hee));
+
+    reads = (target < entries - WB_RESERVE - 4) ? target : entries - WB_RESERVE - 4;
+    park(target, reads, base + 40'h10);
+    own_key = request(REQ_RD_OWN, 2'd0, addr);
+    expect_line(own_key, STATE_M, dirty, $sformatf("%s: line", where));
+    wait_snoop(addr, 2'd3, owner_snoop);
+    check_snoop(owner_snoop, SNP_INV, STATE_M, where);
+    if (owner_snoop.tag != 7'(target)) fail($sformatf("%s: RdOwn in entry %0d", where, owner_snoop.tag));
+    // A data slot number has six bits. One more parked writeback moves the
+    // writeback's slot off the RdOwn's read-return slot.
+    if (reads % 64 == target - reads) park(2, 1, base + 40'h8);
+    foreach (parked[k]) parked_snoop(k);
+    make_room(3, 2, 1, 1, -1);
+
+    cmd_hold = 1'b1;
+    held_key = request(REQ_RD_SHARED, 2'd1, held);
+    expect_line(held_key, STATE_S, line_data(held, 8'hee), $sformatf("%s: RdShared of line %010h", where, held));
+    while (!(mc_cmd_valid && mc_cmd_addr == held) && !timed_out) @(sampled);
+    if (!target[0]) answer(SNP_RSP_I_WB, 2'd3, owner_snoop.tag);
+    wb_key = request(REQ_WB_M_TO_I, 2'd3, addr);
+    expect_response(wb_key, RSP_CMP_WB, $sformatf("%s: writeback", where));
+    send_line(dirty);
+    wait_accepted(wb_key);
+    if (target[0]) answer(SNP_RSP_I_WB, 2'd3, owner_snoop.tag);
+    while (wdat_queue.size() > 0 && !timed_out) @(sampled);
+    wait_cycles(48);
+    cmd_hold = 1'b0;
+
+    let_all_go();
+    wait_all_done();
+    wait_cycles(16);
+    if (!timed_out) begin
+      check_memory(addr, dir_modified(2'd0), dirty, where);
+      check_memory(held, dir_shared(4'b0010), line_data(held, 8'hee), $sformatf("%s: line %010h", where, held));
+      check_parked();
+    end
+  endtask
+
+  task automatic held_write_case(input string name, input logic [39:0] base);
+    start_case(name, 0);
+    for (int target = 0; target < entries; target++) begin
+      held_write_run(target, base + 40'(target * 'h100));
+      if (!end_run()) break;
+    end
+    timed_out = 1'b0;
+    end_case();
+  endtask
+
   // INPUT 2: WRITEBACKS THAT READS WAIT FOR
   // Eight lines as above, each RdShared left on its snoop of socket 0, then
   // RdOwn from socket 1 fills the read share. Every snooped owner answers
@@ -994,6 +1336,8 @@ module merged_wb_tb;
     offset_case("offsets", 'h70000);
     neighbour_case("neighbours", 'h78000);
     full_table_case("full_table", 'h80000);
+    link_case("link_every_entry", 'h100000);
+    held_write_case("held_write_every_entry", 'h400000);
 
     running = 1'b0;
     if (cases_failed == 0) begin
@@ -1006,7 +1350,7 @@ module merged_wb_tb;
 
   // A hang outside every case time-out
   initial begin
-    #(400us);
+    #(1ms);
     $display("TEST FAIL merged_wb: bench time-out in %s", case_name);
     $finish;
   end
