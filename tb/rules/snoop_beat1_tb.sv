@@ -532,9 +532,9 @@ module snoop_beat1_tb;
           i = index_of[snp_req_addr];
           if (!req_targets[i][snp_req_socket] || req_snooped[i][snp_req_socket])
             fault($sformatf("snoop of request %0d to socket %0d, targets %b", i, snp_req_socket, req_targets[i]));
-          if (snp_req_op != ((req_op[i] == OP_RD_OWN) ? 2'd1 : 2'd0))
+          if (snp_req_op !== ((req_op[i] == OP_RD_OWN) ? 2'd1 : 2'd0))
             fault($sformatf("snoop of request %0d has opcode %0d", i, snp_req_op));
-          if (snp_req_state != ((int'(snp_req_socket) == int'(req_owner[i]) && req_owner_state[i] != 2'd0) ? req_owner_state[i] : 2'd1))
+          if (snp_req_state !== ((int'(snp_req_socket) == int'(req_owner[i]) && req_owner_state[i] != 2'd0) ? req_owner_state[i] : 2'd1))
             fault($sformatf("snoop of request %0d to socket %0d has state %0d", i, snp_req_socket, snp_req_state));
           answer.index  = i;
           answer.socket = snp_req_socket;
@@ -575,10 +575,10 @@ module snoop_beat1_tb;
         i = (int'(fab_rdat_agent) << 12) | int'(fab_rdat_txn);
         if (i >= sent || req_op[i] == OP_WB_M_TO_I || req_done[i]) fault($sformatf("line for request %0d, which waits for none", i));
         else begin
-          if (fab_rdat_socket != req_socket[i]) fault($sformatf("line for request %0d goes to socket %0d", i, fab_rdat_socket));
-          if (fab_rdat_state != expect_state[i]) fault($sformatf("line for request %0d granted in state %0d", i, fab_rdat_state));
-          if (fab_rdat_beat != 1'(rdat_beats[i])) fault($sformatf("beat %0d of request %0d out of order", fab_rdat_beat, i));
-          else if (fab_rdat_data != expect_data[i][256*rdat_beats[i] +: 256])
+          if (fab_rdat_socket !== req_socket[i]) fault($sformatf("line for request %0d goes to socket %0d", i, fab_rdat_socket));
+          if (fab_rdat_state !== expect_state[i]) fault($sformatf("line for request %0d granted in state %0d", i, fab_rdat_state));
+          if (fab_rdat_beat !== 1'(rdat_beats[i])) fault($sformatf("beat %0d of request %0d out of order", fab_rdat_beat, i));
+          else if (fab_rdat_data !== expect_data[i][256*rdat_beats[i] +: 256])
             fault($sformatf("beat %0d of the line for request %0d carries other data", fab_rdat_beat, i));
           rdat_beats[i]++;
           if (rdat_beats[i] == 2) complete(i);
@@ -589,10 +589,10 @@ module snoop_beat1_tb;
       if (fab_rsp_valid && fab_rsp_ready) begin
         i = (int'(fab_rsp_agent) << 12) | int'(fab_rsp_txn);
         if (fab_rsp_agent == CFG_AGENT) begin
-          if (!config_waiting || fab_rsp_op != RSP_CFG_RD_ACK) fault($sformatf("config response %0d out of turn", fab_rsp_op));
+          if (!config_waiting || fab_rsp_op !== RSP_CFG_RD_ACK) fault($sformatf("config response %0d out of turn", fab_rsp_op));
           config_value = fab_rsp_cfg_data;
           config_waiting = 1'b0;
-        end else if (i >= sent || req_op[i] != OP_WB_M_TO_I || req_done[i] || fab_rsp_op != RSP_CMP_WB) begin
+        end else if (i >= sent || req_op[i] != OP_WB_M_TO_I || req_done[i] || fab_rsp_op !== RSP_CMP_WB) begin
           fault($sformatf("completion %0d for request %0d", fab_rsp_op, i));
         end else begin
           complete(i);
@@ -668,16 +668,16 @@ module snoop_beat1_tb;
     repeat (20) @(posedge uclk);
 
     read_register(REG_ID);
-    if (config_value[7:0] != 8'(entries)) fault($sformatf("ID reads %h, not %0d entries", config_value, entries));
+    if (config_value[7:0] !== 8'(entries)) fault($sformatf("ID reads %h, not %0d entries", config_value, entries));
     read_register(REG_ERRORS);
-    if (config_value != 32'd0) fault($sformatf("ERRORS reads %0d", config_value));
+    if (config_value !== 32'd0) fault($sformatf("ERRORS reads %0d", config_value));
 
     for (int i = 0; i < REQUESTS; i++) begin
       if (req_snooped[i] != req_targets[i])
         fault($sformatf("request %0d answered by sockets %b, not %b", i, req_snooped[i], req_targets[i]));
-      if (memory_dir[req_addr[i]] != expect_dir[i])
+      if (memory_dir[req_addr[i]] !== expect_dir[i])
         fault($sformatf("line of request %0d holds directory %h, not %h", i, memory_dir[req_addr[i]], expect_dir[i]));
-      else if (memory_data[req_addr[i]] != expect_memory[i])
+      else if (memory_data[req_addr[i]] !== expect_memory[i])
         fault($sformatf("line of request %0d holds other data in memory", i));
     end
     finish_test();
