@@ -2,7 +2,7 @@
 # Tests of the interface's rules, each a top of its own beside the locked
 # bench, run on a level's sources with that level's macro and clock-gate
 # models. A test passes when its last line reads TEST PASS.
-RULES_TESTS ?= snoop_beat1_tb merged_wb_tb
+RULES_TESTS ?= snoop_beat1_tb merged_wb_tb rdat_hold_tb
 RULES_DIR   ?= build/rules
 
 # $(1) level, $(2) design description, $(3) entries, $(4) uclk period in ns,
