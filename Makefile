@@ -182,7 +182,7 @@ tree-checks: cts
 # each step logged under build/ci. Every step runs, and the summary counts
 # them, so one failure does not hide the next.
 CI_PREPARE  = stack eco-src g7200-src e7200-src b0-src e80-src
-CI_BLOCK    = function eco-bench place equiv tree-checks early
+CI_BLOCK    = function eco-bench rules-mutants place equiv tree-checks early
 CI_G7200    = g7200-bench g7200-place g7200-equiv g7200-early
 CI_E7200    = e7200-bench e7200-wrap e7200-equiv e7200-early
 CI_B0       = b0-bench b0-equiv b0-lockstep b0-early
