@@ -387,7 +387,8 @@ The plan's section in :doc:`plan` gives it as fixed.
        ``u_cfg_regs.reads[0]`` moved by one site stops with "instances
        differ" before any edit. Every ECO run of run 14 passed the
        check; the clean-checkout ``make signoff`` of run 14 rebuilt the
-       start and passed it.
+       start and passed it. Since run 17 release 1.3 is laid out in full,
+       and the ECO and this test build at commit ``96af5d0``.
    * - 25
      - The new level has no synthesized netlist or placed database of
        its own, so CI's early run of it cannot run, and a check that
@@ -533,3 +534,33 @@ gives it as fixed.
      - low
      - The plan quotes 170,000 and its rule.
      - Sign-off's size check on the release layout.
+   * - 33
+     - ``snp_rsp_ready`` fell in the cycle after beat 0 of a snoop data
+       response when the two-beat response queue filled behind memory
+       beats, which take the read-return buffer's write port first. A
+       link that sends beat 1 once then loses a response.
+     - high
+     - The ready is 1 only while the queue holds at most one beat 0
+       (``rtl/snoop_unit.sv``), on every level.
+     - ``tb/rules/snoop_beat1_tb.sv`` on every level (``make rules``):
+       fails on the sources before the mend, passes after (run 17).
+   * - 34
+     - Only a chain head retired, so a merged writeback behind a waiting
+       request kept its entry after its CmpWb, and a table full of reads
+       whose owners wrote back could deadlock.
+     - high
+     - A merged writeback leaves its chain and frees its entry at its
+       CmpWb, wherever it stands (``rtl/tracker.sv``), on every level.
+     - ``tb/rules/merged_wb_tb.sv`` on every level: fails before the
+       mend, passes after (run 17).
+   * - 35
+     - The grid's own track count took the least spacing beside the M6
+       and M7 straps, where the stack's spacing table asks 0.072 µm, so
+       the grid held 22.2% and 32.0% against limits of 20% and 30%, and
+       the M7 widths were not in the layer's width table.
+     - high
+     - ``scripts/grid_share.py`` reads the spacing table from the LEF;
+       straps of the width tables within the limits, M5 wider to hold
+       the drop.
+     - Every level's own checks and sign-off's drop at the nominal and
+       the worst bump offset (run 17); ``make grid-trials``.

@@ -6,10 +6,13 @@ copy for each of the 24 subchannels. It is a hard block on the M1 to M7
 stack, the chip's whole stack, with no shape on M8, M9 or their vias.
 These notes give what the chip needs to place, power, clock and time it.
 The ports and their behaviour are in :doc:`interface`. Release 1.1 is
-run 09c's layout (commit ``c52a545``) with the ECO of run 11, four cells
-that answer a read of an invalid directory code with Err. Figures name
-their run, and the views are those that ``make views`` writes from the
-ECO's layout. Run 11 changed no figure below beyond its last digit.
+release 1.0's layout with the ECO of run 11, four cells that answer a
+read of an invalid directory code with Err. Run 17 laid every level out
+again with the mended RTL and the corrected grid: the outline, pins, pin
+order and bump rule below stay, and the grid and drop figures are run
+17's. The clock, port margin and view figures are those that ``make
+views`` wrote from the layouts of runs 09c to 16, named by their run;
+the views of run 17's layouts were not written.
 
 Outline and pins
 ----------------
@@ -71,15 +74,16 @@ block's south-west corner, VDD where i + j is even, with
 - dx within ±1.25 µm across the straps, and
 - dy within ±2.5 µm along them.
 
-Inside that box every 12 µm pad covers two or three 0.60 µm straps of
+Inside that box every 12 µm pad covers two or three 0.544 µm straps of
 its own rail (4.86 µm apart, the rails 2.43 µm apart) and every bump row
 lies on the straps, which run from y = 2.151 to 121.779 µm. Landing
 alone would allow any dx, and any dy from -10.3 to +9.3 µm, but the drop does
 not hold there: at dy = +9.3 µm VSS reaches 3.33%, and at dx = +1.9 µm
 or more the VSS pad nearest write-data register file 0 loses its
-nearest strap and VSS reaches 3.39% (run 12). At the worst point of the
-box, (+1.25, +2.5) µm, sign-off's drop is 17.6 mV (2.51%) on VDD and
-19.3 mV (2.76%) on VSS (``signoff/home_agent_bump_offset.toml``, run 12).
+nearest strap and VSS reaches 3.39% (run 12, on the grid of that run).
+At the worst point of the box, (+1.25, +2.5) µm, sign-off's drop is
+19.3 mV (2.75%) on VDD and 19.0 mV (2.72%) on VSS
+(``signoff/home_agent_bump_offset.toml``, run 17).
 Another orientation moves the bumps against the macro row, where the
 drop is spent, and needs the drop run again with the chip's feed points.
 
@@ -87,7 +91,7 @@ Routing over the block
 ----------------------
 
 None. The chip's stack ends at M7, and the block uses every layer from
-M1 to M7 for its own signals and grid (its M7 straps take 28.7% of the
+M1 to M7 for its own signals and grid (its M7 straps take 29.9% of the
 tracks and its wires the rest). The chip may place nothing inside the
 block's outline on any layer; its wires reach the block only at the
 pins on the die edge, and its power only through the bumps on the M7
@@ -247,19 +251,21 @@ under its pad: 50 feed points for each rail, listed in
 ``signoff/home_agent.power.toml`` (``make power-sources`` writes them
 from the floorplan).
 
-Track share under supply wires, from the routed DEF of run 09c
-(``grid_ir.txt`` of the views, ``scripts/grid_share.py``'s measure):
+Track share under supply wires, from the routed DEF of run 17
+(``scripts/grid_share.py``, which takes each layer's spacing table from
+the stack's LEF, so a track within w/2 + 0.088 µm of a strap of width w
+counts as taken on M4 to M7):
 
 =====  =======  ===========  ==========================================
 layer  share    limit        what
 =====  =======  ===========  ==========================================
 M1     23.5%                 rails along the rows, across the tracks
 M2     12.6%                 rails along the rows
-M3     2.1%                  via landings only
+M3     0.0%                  via landings only
 M4     0.0%
-M5     21.2%                 0.216 µm straps, a pair every 2.7 µm
-M6     19.1%    20%          0.416 µm straps, a pair every 5.4 µm
-M7     28.7%    30%          0.60 µm straps, a pair every 4.86 µm
+M5     35.4%                 0.312 µm straps, a pair every 2.7 µm
+M6     17.4%    20%          0.288 µm straps, a pair every 5.4 µm
+M7     29.9%    30%          0.544 µm straps, a pair every 4.86 µm
 =====  =======  ===========  ==========================================
 
 The requirement allows 3% static drop per rail, measured from the bump
@@ -271,24 +277,21 @@ bumps) is the chip's to budget and is not part of this figure. (Earlier
 notes added the chip's drop ahead of the bumps to the block's and left
 the chip 0.17%; that reading is withdrawn.)
 
-Sign-off's static drop on run 09c's layout, at the typical corner
-(0.7 V), at the 68.7 mW of the bench's workload run on the final netlist
-without cell delays. Each register file draws 4.44 to 4.47 mW by its
-Liberty view on the workload, and the drop analysis adds the 2.00 mW
-that the specification gives for an SRAM macro, so it takes 6.44 to
-6.47 mW a macro. The eight take 51.65 mW and the logic 17.09 mW, which
-is the power check's 68.74 mW (``grid_ir.txt`` of the views):
+Sign-off's static drop on release 1.1's layout of run 17, at the typical
+corner (0.7 V), at the 68.9 mW of the bench's workload run on the final
+netlist without cell delays. The drop analysis adds the 2.00 mW that the
+specification gives for an SRAM macro to each register file's Liberty
+power, and the eight take 51.66 mW of the total:
 
 =====  ========  =====  ==============================================
 rail   drop      share  worst place
 =====  ========  =====  ==============================================
-VDD    15.9 mV   2.26%  write-data register file 1, (23.8, 19.1) µm
-VSS    16.0 mV   2.29%  write-data register file 0, (6.3, 18.7) µm
+VDD    17.5 mV   2.50%  write-data register file 1, (23.8, 19.1) µm
+VSS    15.9 mV   2.27%  write-data register file 0, (6.3, 18.7) µm
 =====  ========  =====  ==============================================
 
-The logic above the macro row sees at most 12.4 mV (VDD) and 10.5 mV
-(VSS). Each rail keeps at least 0.71% of its 3% at the nominal offset,
-and 0.24% at the worst offset of the placement rule above.
+Each rail keeps at least 0.50% of its 3% at the nominal offset, and
+0.25% at the worst offset of the placement rule above.
 
 Scan
 ----
@@ -450,14 +453,16 @@ What differs:
   writer drops paths through a full adder's CON to SN arc from setup
   arcs; ``flow/views.tcl`` now raises the setup tables by what those
   paths take, so views of release 1.2 must be written again with it.
-- Power is 75.08 mW on the workload at 900 MHz (55.95 mW of it in the
-  eight register files, with the specification's 2 mW a macro added in
-  the drop). The grid is wider to carry it at the same bumps: M5 straps
-  0.312 µm (28.2% of the tracks), M6 0.416 µm (19.1%, limit 20%), M7
-  0.62 µm (29.7%, limit 30%). Sign-off's drop at the nominal bump offset
-  is 16.2 mV (2.31%) on VDD and 15.2 mV (2.17%) on VSS, and at the worst
-  offset of the rule, (+1.25, +2.5) µm, 17.9 mV (2.55%) and 18.0 mV
-  (2.58%) (``signoff/home_agent_7200_bump_offset.toml``).
+- Power is 74.7 mW on the workload at 900 MHz (run 17, 55.95 mW of it in
+  the eight register files, with the specification's 2 mW a macro added
+  in the drop). The grid carries it at the same bumps with M5 straps of
+  0.312 µm (35.4% of the tracks), M6 0.544 µm on a 7.29 µm pair pitch
+  (19.8%, limit 20%) and M7 0.544 µm (29.9%, limit 30%). Sign-off's drop
+  at the nominal bump offset is 17.9 mV (2.56%) on VDD and 17.1 mV
+  (2.44%) on VSS, and at the worst offset of the rule, (+1.25, +2.5) µm,
+  20.0 mV (2.86%) and 20.4 mV (2.92%)
+  (``signoff/home_agent_7200_bump_offset.toml``). The grade's bump rule
+  keeps 0.08% of the 3% on VSS at its worst point.
 - Each uclk scan chain holds 811 or 812 flops, the spare flops among
   them (13,631 flops in all).
 - Five draws of sign-off's DRC windows on the grade's layout found no
@@ -499,12 +504,12 @@ Release 1.3
 -----------
 
 ``home_agent_7200_eco`` is release 1.2's grade with two register
-changes, made as a metal-only ECO of its routed layout from the spare
-cells (run 14, ``runs/r14_eco_7200.rst``). Its cells, places, clock
-tree, pins, pin order, outline and base layers are release 1.2's
-(sign-off's ``frozen`` check), so every figure of the grade above holds
-but those named here. ``make views`` writes its views into
-``build/views-7200-eco/`` with the same files and names.
+changes, laid out by the grade's flow from its own sources in release
+1.2's slot (run 17). Its pins, pin order and outline are release 1.0's
+(sign-off's ``frozen`` check), its grid, bumps and spare groups are the
+grade's, and its placement, tree and routing are its own. Its views are
+written by ``make views`` into ``build/views-7200-eco/``; they were not
+written for run 17's layout.
 
 The register map changes:
 
@@ -521,37 +526,17 @@ Software tells the releases apart by ID bits 15:8. The FREEZE edges and
 what a reset in mid-freeze does are in ``doc/interface.rst``. The 800
 MHz block has no spare cells and stays at release 1.1.
 
-The change uses 35 spare cells in 8 groups, and the other 647 stay on
-their tie nets (``runs/spare_cells_7200_eco.csv``, column ``used``):
+Timing, power and the drop of run 17: setup +48.0 ps at SS, hold
++13.6 ps at FF, 75.21 mW, and a drop of VDD 2.55%, VSS 2.44% at the nominal bump
+offset and VDD 2.85%, VSS 2.91% at the worst offset allowed
+(``signoff/home_agent_7200_eco_bump_offset.toml``). The 62 spare groups
+of the grade are all unused (``runs/spare_cells_7200_eco.csv``).
 
-=============  ================  ==============================================
-group          at (µm)           cells used, for
-=============  ================  ==============================================
-``spare_0_5``  11.7, 96.1        the scan flop (FREEZE), AOI21 (next state),
-                                 OAI21 (ID bit 9), 2 NAND2, 2 NOR2, 2 INV
-                                 (counter events)
-``spare_0_6``  11.7, 113.1       2 NAND2, 2 NOR2 (write strobe, next state)
-``spare_0_4``  11.7, 78.8        NAND2, NOR2, INV, OAI21 (read-back), NAND2,
-                                 INV (counter events)
-``spare_1_5``  30.8, 96.1        NOR2 (write strobe), INV (FREEZE's true
-                                 value), 2 NAND2, NOR2, INV (counter events)
-``spare_1_4``  30.8, 78.8        2 NAND2, INV (counter events)
-``spare_0_3``  11.7, 61.8        NAND2, INV (ID bit 8)
-``spare_3_5``  69.1, 96.1        NOR2 (snoop counter), BUF (repeater)
-``spare_7_5``  145.7, 96.1       NOR2, INV (snoop error count), BUF (repeater)
-=============  ================  ==============================================
-
-Timing, power and the drop are those of release 1.2 within a fraction
-of a ps or mW: setup +46.2 ps at SS, hold +9.9 ps at FF, 75.11 mW, and
-a drop of VDD 2.31%, VSS 2.17% at the nominal bump offset and VDD
-2.55%, VSS 2.58% at the worst offset allowed
-(``signoff/home_agent_7200_eco_bump_offset.toml``). The views' port
-arcs agree with the block within 2 ps at every port.
-
-The FREEZE flop keeps its place in its chain (chain 13, flop 166), so
-the chains hold the same 13,631 flops in the same order as release
-1.2's. The 54 groups not named above are untouched. A later change can
-still use every cell of them and the unused cells of the 8.
+Until run 17, release 1.3 was a metal-only ECO of release 1.2's layout,
+35 spare cells in 8 groups (``eco/layout_7200.tcl``, run 14). The mended
+RTL of run 17 changed release 1.2's base layers, and the ECO's function
+finder no longer finds its nets on the new netlist; its scripts build at
+commit ``96af5d0``.
 
 Release 2.0
 -----------
@@ -568,16 +553,16 @@ resets, scan ports and 18 chains. ``make views`` writes its views into
 
 What differs for the chip:
 
-- Power on the workload at 900 MHz is 47.21 mW, against 75.11 mW in
-  releases 1.2 and 1.3, for the chip's power budget. The register files'
+- Power on the workload at 900 MHz is 47.40 mW (run 17), against 74.7 mW
+  in release 1.2, for the chip's power budget. In run 15 it was 47.21 mW
+  against 75.11 mW. The register files'
   share falls from 55.95 to 28.72 mW (the specification's 2 mW a macro
   included), and the clock network, registers and logic stay within
   0.7 mW of release 1.2's. The register files' view is typical only, so
   these are estimates, as before.
 - The grid and bumps are release 1.2's. Sign-off's drop at that power is
-  1.27% (8.9 mV) on the worse rail at the nominal bump offset and 1.43%
-  (10.0 mV) at the worst offset of the rule
-  (``signoff/home_agent_7200_b0_bump_offset.toml``).
+  VDD 1.42%, VSS 1.45% at the nominal bump offset and VDD 1.38%, VSS 1.61% at the worst offset of the
+  rule (``signoff/home_agent_7200_b0_bump_offset.toml``, run 17).
 - The hold slack that the block keeps behind its pins at FF, without a
   driving cell and with 5 fF loads, in ps (``port_margins_MODE_FF.txt``
   of release 2.0's views), inputs / outputs, against release 1.2's:
@@ -650,13 +635,15 @@ What the chip sees:
   0.4965 at 129, reads with WbOtoI hold it up to 152, and the workload
   holds 0.5000 at 128. A platform with longer round trips than 128
   cycles needs more entries than the accepted range gives.
-- Power on the workload at 800 MHz is 59.28 mW, for the chip's power
-  budget, with the specification's 2 mW for each of the twelve register
-  files included in the drop. The register files' view is typical only,
-  so this is an estimate. Sign-off's drop at that power is 1.22% on each
-  rail at the nominal bump offset, and 1.34% (VDD) and 1.41% (VSS) at the
-  worst offset of the placement rule
-  (``signoff/home_agent_e80_bump_offset.toml``).
+- Power on the workload at 800 MHz is 58.70 mW (run 17), for the chip's
+  power budget, with the specification's 2 mW for each of the twelve
+  register files included in the drop. The register files' view is
+  typical only, so this is an estimate. Sign-off's drop at that power is
+  1.38% (VDD) and 1.39% (VSS) at the nominal bump offset, and 1.53% and
+  1.58% at the worst offset of the placement rule
+  (``signoff/home_agent_e80_bump_offset.toml``). The grid is release
+  1.0's M6 and M7 straps (17.2% and 29.7% of the tracks here) with M5 at
+  0.216 µm.
 - The bump array is the block's 25 µm array over the larger die, with the
   same placement rule: the feed points are listed in
   ``signoff/home_agent_e80.power.toml`` (66 for VDD and 69 for VSS).

@@ -61,6 +61,13 @@ run  what                          commit    stage         WNS        TNS     ho
 16t  3.0 row trials, four layouts  partial   route stage   +13.9-+24  0       +12-+15    2 to 12     23   n/a
 16a  release 3.0, first whole run  9b84dd3   SIGNOFF FAIL  +39.0 ps   0       +12.4 ps   0           0    15,576 µm²
 16b  release 3.0, recorded         5331bbb   SIGNOFF PASS  +39.0 ps   0       +12.4 ps   0           0    15,576 µm²
+17a  1.0, mended RTL, new grid     67413dc   SIGNOFF PASS  +64.5 ps   0       +14.0 ps   1, 1 each   0    10,792 µm²
+17b  1.1, ECO on 17a               67413dc   SIGNOFF PASS  +64.4 ps   0       +14.0 ps   1, 1 each   0    10,792 µm²
+17c  1.2, mended RTL, new grid     67413dc   SIGNOFF PASS  +38.5 ps   0       +12.1 ps   1, 1 each   0    10,728 µm²
+17d  1.3, laid out in full         67413dc   SIGNOFF PASS  +48.0 ps   0       +13.6 ps   1, 1 each   0    10,818 µm²
+17e  2.0, first run, goals         67413dc   SIGNOFF FAIL  +32.3 ps   0       +12.2 ps   2, 1 each   0    10,738 µm²
+17f  2.0, goals listed             67413dc   SIGNOFF OPEN  +32.3 ps   0       +12.2 ps   2, 1 each   0    10,738 µm²
+17g  3.0, mended RTL, new grid     67413dc   SIGNOFF PASS  +40.2 ps   0       +7.2 ps    1, 1 each   0    15,865 µm²
 ===  ============================  ========  ============  =========  ======  =========  ==========  ===  ==============
 
 \* synthesis's own estimate before placement and repair, not a placed
@@ -98,6 +105,15 @@ markers, DRC as the router's violations left in the one trial that
 reached detailed routing), 16a the first whole run, which failed on an
 SDC audit that passed its time-out, and 16b the recorded run. Area in
 16a and 16b is sign-off's cell area with the twelve register files.
+Runs 17 mend two port faults of the RTL on every level, count the grid's
+track share by the stack's spacing table and narrow the M6 and M7 straps
+to within their limits, and lay out and sign off every level again, each
+recorded, at four cores with two runs side by side; release 1.3 is laid
+out in full since its ECO no longer finds its nets. Release 2.0's first
+run (17e) failed its goals of fewer cells and less area than release 1.2
+of run 15, which stand in ``signoff/pending`` since, and 17f is its run
+with them listed. Area in runs 17 is sign-off's cell area without the
+register files.
 
 Records: r01_trial_synthesis.rst, r02_first_placement.rst,
 r03_placement_48_entries.rst, r04_mutants_and_coverage.rst,
@@ -113,4 +129,5 @@ r14_eco_7200.rst (with ``spare_cells_7200_eco.csv``,
 ``spare_cells_7200_b0.csv``, ``grade_figures.csv`` and
 ``trials/hold_cells_7200.csv``), r16_release_3_0.rst (with
 ``spare_cells_e80.csv``, ``throughput_e80.csv``, ``round_trips_e80.csv``
-and ``round_trips_e80.rst``).
+and ``round_trips_e80.rst``), r17_port_faults_and_grid.rst (with
+``trials/grid_trials.txt``).
