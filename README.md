@@ -219,7 +219,9 @@ bench at 80 entries, the bench copy check on a fifth change, its
 synthesis with its equivalence proof and its early run. It ends with one
 line `ci: N passed, N failed of 23 steps in S s`. On a clean clone of
 commit `5d22fcc` with an empty HOME it gave `ci: 23 passed, 0 failed of
-23 steps in 790 s` on 15 cores, beside release 2.0's sign-off run.
+23 steps in 790 s` on 15 cores, beside release 2.0's sign-off run, and
+on a clean clone of `5eaac7b` (run 17's records added) `ci: 23 passed, 0
+failed of 23 steps in 854 s`.
 Release 3.0's early run, about 8 minutes, is the longest step.
 
 | target | what it does |
