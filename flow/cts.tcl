@@ -474,7 +474,9 @@ if {$widest_fanout > $max_fanout} {
   stage_fail "[$widest getName] drives $widest_fanout pins, over the fanout bound of $max_fanout"
 }
 
-repair_timing -setup -setup_margin $setup_margin
+set tree_setup_repair_args {}
+source_hook tree_setup_repair
+repair_timing -setup -setup_margin $setup_margin {*}$tree_setup_repair_args
 set vt_stage cts
 source [file join $flow_dir vt_plan.tcl]
 repair_hold $hold_margin

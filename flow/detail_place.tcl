@@ -56,6 +56,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "port nets held out of repair: $held_port_nets"
 
+if {$macro_tie_runs} {
+  source [file join $flow_dir macro_ties.tcl]
+}
+
 # ELECTRICAL REPAIR
 # The fanout bound also gives scan_en and the resets their buffer trees.
 set_max_fanout $max_fanout [current_design]

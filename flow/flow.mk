@@ -86,7 +86,7 @@ place-global: floorplan
 
 place: place-global
 	$(call pnr_stage,4_place, \
-	  $(FLOW_COMMON) flow/detail_place.tcl flow/spares.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_place_gp.odb $(PNR_SDC), \
+	  $(FLOW_COMMON) flow/detail_place.tcl flow/macro_ties.tcl flow/spares.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_place_gp.odb $(PNR_SDC), \
 	  flow/detail_place.tcl, $(PNR_DIR)/4_place.def)
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/4_place.def --settings flow/settings.tcl $(PNR_SETTINGS) \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --stack $(STACK_DIR) $(CHECK_FLOORPLAN_ARGS)
@@ -104,7 +104,7 @@ groute: place
 .PHONY: cts
 cts: place
 	$(call pnr_stage,6_cts, \
-	  $(FLOW_COMMON) flow/cts.tcl flow/vt_plan.tcl flow/scan_restitch.tcl $(wildcard $(PNR_HOOKS)/clock_tree.tcl) $(PNR_DIR)/4_place.odb $(PNR_SDC), \
+	  $(FLOW_COMMON) flow/cts.tcl flow/vt_plan.tcl flow/scan_restitch.tcl $(wildcard $(PNR_HOOKS)/clock_tree.tcl $(PNR_HOOKS)/tree_setup_repair.tcl) $(PNR_DIR)/4_place.odb $(PNR_SDC), \
 	  flow/cts.tcl, $(PNR_DIR)/6_cts.odb)
 	@head -4 $(PNR_DIR)/6_cts_timing.rpt
 
@@ -112,7 +112,7 @@ cts: place
 .PHONY: route
 route: cts
 	$(call pnr_stage,7_route, \
-	  $(FLOW_COMMON) flow/route.tcl flow/vt_plan.tcl $(PNR_DIR)/6_cts.odb $(PNR_SDC), \
+	  $(FLOW_COMMON) flow/route.tcl flow/vt_plan.tcl $(wildcard $(PNR_HOOKS)/tree_setup_repair.tcl) $(PNR_DIR)/6_cts.odb $(PNR_SDC), \
 	  flow/route.tcl, $(PNR_DIR)/7_route.odb)
 	@cat $(PNR_DIR)/7_route_summary.rpt
 	@head -4 $(PNR_DIR)/7_route_timing.rpt

@@ -16,7 +16,9 @@ global_route -congestion_report_file $route_congestion_report -allow_congestion 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+set tree_setup_repair_args {}
+source_hook tree_setup_repair
+repair_timing -setup -setup_margin $setup_margin {*}$tree_setup_repair_args
 set vt_stage route
 source [file join $flow_dir vt_plan.tcl]
 repair_hold $hold_margin

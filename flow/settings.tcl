@@ -70,6 +70,12 @@ set max_fanout    24
 set setup_margin  0
 set slew_margin   10
 set cap_margin    10
+# 1: the tied pins of each macro share a tie cell a run (flow/macro_ties.tcl);
+# 0: repair gives each tied pin its own.
+set macro_tie_runs 0
+# 1: setup repair after the tree changes the cells of failing paths alone;
+# 0: it sizes and rebuilds logic over the whole block whenever an end fails.
+set tree_repair_failing_only 0
 
 # CLOCK TREE
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

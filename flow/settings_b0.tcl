@@ -16,3 +16,16 @@ set macro_clock_lift   {*.u_wd.* 6 *.u_rr.* 4}
 # setup repair keep the dont-use list.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
                 HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# TIES AT THE REGISTER FILES
+# The write-mask pins are tied to 1. Each pin took a tie cell of its own
+# (511 cells); runs of a macro's tied pins now share one (runs/r18).
+set macro_tie_runs 1
+
+# SETUP REPAIR AFTER THE TREE
+# After the tree and on global routes two to four ends missed by under
+# 10 ps, and the repair then resized up to 38,000 cells and rebuilt up to
+# 2,734 cones over the whole block: two layouts of one netlist that differed
+# only in their tie cells came out 1,100 logic cells apart (runs/r18). It
+# now changes the cells of the failing paths alone.
+set tree_repair_failing_only 1
