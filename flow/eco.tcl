@@ -18,7 +18,42 @@ foreach corner $corners {
 }
 set start [report_slack_summary [file join $results_dir 8_eco_start_timing.rpt]]
 set setup_miss [expr {[dict get $start setup] < $eco_setup_margin}]
-set hold_miss [expr {[dict get $start hold] < 0}]
+set layout_hold_miss [expr {[dict get $start hold] < 0}]
+set hold_miss $layout_hold_miss
+
+# HOLD IN SIGN-OFF'S MODES
+# The SDC above was read before the routed parasitics, so the port budgets
+# stand at the estimate's mean clock arrival; sign-off times each mode with
+# scan_en held and its own extraction. Each mode of eco_hold_modes is timed
+# with the SDC read again in that mode over the routed parasitics. Those
+# figures still read 2.7 ps more hold than sign-off's (runs/r18), so an end
+# under eco_mode_hold_margin in such a mode is repaired to it in that mode,
+# and only such ends: padding the ends that met it took 430 to 480 cells.
+# The case of a mode is taken off before the next is read.
+proc read_mode_constraints {mode} {
+  unset_case_analysis [get_ports scan_en]
+  if {$mode eq "layout"} {
+    unset -nocomplain ::SIGNOFF_MODE
+  } else {
+    set ::SIGNOFF_MODE $mode
+  }
+  read_constraints
+}
+set mode_hold_misses {}
+foreach mode $eco_hold_modes {
+  read_mode_constraints $mode
+  set mode_start [report_slack_summary [file join $results_dir 8_eco_start_timing_$mode.rpt]]
+  puts "ECO: $mode mode, hold [format %.1f [dict get $mode_start hold]] ps at $hold_corner"
+  if {[dict get $mode_start hold] < $eco_mode_hold_margin} {
+    lappend mode_hold_misses $mode
+  }
+}
+if {[llength $eco_hold_modes] > 0} {
+  read_mode_constraints layout
+}
+if {[llength $mode_hold_misses] > 0} {
+  set hold_miss 1
+}
 
 # Pins of every net, so that nets whose pins change or move can be found
 # after the repair.
@@ -56,7 +91,18 @@ if {!$setup_miss && !$hold_miss} {
   if {$setup_miss} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
-  repair_hold $eco_hold_margin
+  if {$layout_hold_miss} {
+    repair_hold $eco_hold_margin
+  }
+  set mode_hold_repair_args {}
+  source_hook mode_hold_repair
+  foreach mode $mode_hold_misses {
+    read_mode_constraints $mode
+    repair_hold $eco_mode_hold_margin $mode_hold_repair_args
+  }
+  if {[llength $mode_hold_misses] > 0} {
+    read_mode_constraints layout
+  }
 
   # Only new and resized cells may move.
   set locked {}
@@ -122,9 +168,18 @@ if {$rerouted} {
   load_extracted_parasitics [file join $results_dir 8_eco.spef]
 }
 set end [report_slack_summary [file join $results_dir 8_eco_timing.rpt]]
+set mode_lines {}
+foreach mode $eco_hold_modes {
+  read_mode_constraints $mode
+  set mode_end [report_slack_summary [file join $results_dir 8_eco_timing_$mode.rpt]]
+  lappend mode_lines [format "hold in %s mode %.1f ps after" $mode [dict get $mode_end hold]]
+}
 set channel [open [file join $results_dir 8_eco_summary.rpt] w]
 puts $channel [format "setup %.1f ps before, %.1f ps after" [dict get $start setup] [dict get $end setup]]
 puts $channel [format "hold %.1f ps before, %.1f ps after" [dict get $start hold] [dict get $end hold]]
+foreach line $mode_lines {
+  puts $channel $line
+}
 puts $channel "nets rerouted: $changed_nets"
 puts $channel "router violations: $violations"
 close $channel

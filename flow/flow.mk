@@ -121,7 +121,7 @@ route: cts
 .PHONY: eco
 eco: route
 	$(call pnr_stage,8_eco, \
-	  $(FLOW_COMMON) flow/eco.tcl $(PNR_DIR)/7_route.odb $(PNR_DIR)/7_route.spef $(PNR_SDC), \
+	  $(FLOW_COMMON) flow/eco.tcl $(wildcard $(PNR_HOOKS)/mode_hold_repair.tcl) $(PNR_DIR)/7_route.odb $(PNR_DIR)/7_route.spef $(PNR_SDC), \
 	  flow/eco.tcl, $(PNR_DIR)/8_eco.odb)
 	@cat $(PNR_DIR)/8_eco_summary.rpt
 

@@ -121,6 +121,8 @@ set extraction_rules  [file join $platform_dir rcx_patterns.rules]
 # ECO
 set eco_setup_margin  0
 set eco_hold_margin   5
+set eco_hold_modes    {}                   ;# sign-off's modes whose hold the ECO also checks (func, shift)
+set eco_mode_hold_margin 5                 ;# ps; hold that the ECO keeps in those modes
 
 # LOCAL OVERRIDES
 # A run can take a file of further set commands, for trials and for the

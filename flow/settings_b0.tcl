@@ -29,3 +29,12 @@ set macro_tie_runs 1
 # only in their tie cells came out 1,100 logic cells apart (runs/r18). It
 # now changes the cells of the failing paths alone.
 set tree_repair_failing_only 1
+
+# HOLD OF SIGN-OFF'S MODES IN THE ECO
+# The ECO's first timing reads the SDC before the routed parasitics, so the
+# port budgets stand at the estimate's mean clock arrival: it read +9.7 ps
+# of hold where the SDC read again over the routed parasitics gives +2.1 ps
+# at one port input (fab_wdat_data[197]), and sign-off -0.6 ps in the shift
+# mode (runs/r18). The ECO times both of sign-off's modes so and repairs
+# the ends under its margin in either.
+set eco_hold_modes {func shift}

@@ -104,7 +104,7 @@ proc set_cell_limits {} {
 }
 
 # Hold repair, with the cells of hold_cells freed for it alone.
-proc repair_hold {margin} {
+proc repair_hold {margin {options {}}} {
   set freed {}
   foreach pattern $::hold_cells {
     set cells [get_lib_cells -quiet */$pattern]
@@ -116,7 +116,7 @@ proc repair_hold {margin} {
   if {[llength $freed] > 0} {
     unset_dont_use $freed
   }
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$options
   if {[llength $freed] > 0} {
     set_dont_use $freed
   }
