@@ -117,9 +117,10 @@ b0-checks:
 
 # The revision's sign-off run, recorded, its equivalence with its own
 # sources, the lockstep run against release 1.3's, its own checks and its
-# drop at the worst bump offset.
+# drop at the worst bump offset. Sign-off's frozen check reads release
+# 1.2's routed DEF, so that layout is built first.
 B0_RECORD ?= --record
-b0-signoff: b0-final
+b0-signoff: b0-final g7200-final
 	@status=0; \
 	$(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_CORES) $(B0_RECORD) --out $(B0_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory b0-equiv-final || status=1; \

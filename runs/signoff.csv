@@ -43,19 +43,19 @@ home_agent_7200_b0,bench_mean_holding_cycles,155.936
 home_agent_7200_b0,bench_reads_only_lines_per_cycle,0.27
 home_agent_7200_b0,bench_reads_wbotoi_lines_per_cycle,0.4376
 home_agent_7200_b0,bench_requests_per_cycle,0.2843
-home_agent_7200_b0,cell_area_um2,10737.8
+home_agent_7200_b0,cell_area_um2,10668.2
 home_agent_7200_b0,core_area_um2,22890.5
 home_agent_7200_b0,die_area_um2,24252.6
 home_agent_7200_b0,excepted_endpoints,8
 home_agent_7200_b0,exceptions,5
-home_agent_7200_b0,hold_slack_ns,0.012185
+home_agent_7200_b0,hold_slack_ns,0.003028
 home_agent_7200_b0,max_delays_ns,2.111
 home_agent_7200_b0,period_ns,1.111
-home_agent_7200_b0,power_mw,47.3983
-home_agent_7200_b0,setup_slack_ns,0.032268
+home_agent_7200_b0,power_mw,47.0347
+home_agent_7200_b0,setup_slack_ns,0.04397
 home_agent_7200_b0,synth_cells,59395
 home_agent_7200_b0,timed_endpoints,58134
-home_agent_7200_b0,wire_length_um,705706
+home_agent_7200_b0,wire_length_um,703007
 home_agent_7200_eco,bench_cycles,4998
 home_agent_7200_eco,bench_lines_per_cycle,0.5
 home_agent_7200_eco,bench_mean_holding_cycles,155.936
