@@ -553,9 +553,10 @@ resets, scan ports and 18 chains. ``make views`` writes its views into
 
 What differs for the chip:
 
-- Power on the workload at 900 MHz is 47.40 mW (run 17), against 74.7 mW
-  in release 1.2, for the chip's power budget. In run 15 it was 47.21 mW
-  against 75.11 mW. The register files'
+- Power on the workload at 900 MHz is 47.04 mW (run 18's layout,
+  sign-off run 18a), against 74.7 mW in release 1.2, for the chip's
+  power budget. It was 47.40 mW in run 17 and 47.21 mW against 75.11 mW
+  in run 15. The register files'
   share falls from 55.95 to 28.72 mW (the specification's 2 mW a macro
   included), and the clock network, registers and logic stay within
   0.7 mW of release 1.2's. The register files' view is typical only, so
@@ -563,9 +564,11 @@ What differs for the chip:
 - The grid and bumps are release 1.2's. Sign-off's drop at that power is
   VDD 1.42%, VSS 1.45% at the nominal bump offset and VDD 1.38%, VSS 1.61% at the worst offset of the
   rule (``signoff/home_agent_7200_b0_bump_offset.toml``, run 17).
+  On run 18's layout both drops pass sign-off's 3% (run 18a).
 - The hold slack that the block keeps behind its pins at FF, without a
   driving cell and with 5 fF loads, in ps (``port_margins_MODE_FF.txt``
-  of release 2.0's views), inputs / outputs, against release 1.2's:
+  of release 2.0's views of run 15; the views were not written again for
+  runs 17 and 18), inputs / outputs, against release 1.2's:
 
   =========  =============  =============
   ports      release 1.2    release 2.0
@@ -583,6 +586,8 @@ What differs for the chip:
   margin at every input. The views' port arcs agree with the block
   within 2 ps optimistic at every port (largest difference -2.56 ps,
   pessimistic, ``mc_wdat_ready`` in shift at SS).
+- Inside the block, run 18's layout keeps +3.0 ps of hold at FF in
+  sign-off (run 17: +12.2 ps).
 - The register files are clocked 12 to 18 ps later at SS and 1 to 8 ps
   later at FF than in release 1.2. This stays inside the block.
 - The spare groups are release 1.2's 62 groups on the same grid, each

@@ -68,6 +68,9 @@ run  what                          commit    stage         WNS        TNS     ho
 17e  2.0, first run, goals         67413dc   SIGNOFF FAIL  +32.3 ps   0       +12.2 ps   2, 1 each   0    10,738 µm²
 17f  2.0, goals listed             67413dc   SIGNOFF OPEN  +32.3 ps   0       +12.2 ps   2, 1 each   0    10,738 µm²
 17g  3.0, mended RTL, new grid     67413dc   SIGNOFF PASS  +40.2 ps   0       +7.2 ps    1, 1 each   0    15,865 µm²
+18a  2.0, ties, repair, ECO modes  dc644da   SIGNOFF FAIL  +44.0 ps   0       +3.0 ps    1, 1 each   0    10,668 µm²
+18b  2.0, new machine, rows gone  0ec9640   SIGNOFF FAIL  n/a        n/a     n/a        1, 1 each   0    10,668 µm²
+18c  2.0, recorded                b6083e7   not ended     n/a        n/a     n/a        1, 1 each   0    10,668 µm²
 ===  ============================  ========  ============  =========  ======  =========  ==========  ===  ==============
 
 \* synthesis's own estimate before placement and repair, not a placed
@@ -114,6 +117,15 @@ run (17e) failed its goals of fewer cells and less area than release 1.2
 of run 15, which stand in ``signoff/pending`` since, and 17f is its run
 with them listed. Area in runs 17 is sign-off's cell area without the
 register files.
+Run 18 lays out release 2.0 again with its tied register-file pins
+sharing ties, setup repair after the tree on failing paths alone and the
+ECO's hold in sign-off's modes. 18a passed every item, the goals too,
+and failed only because the goals still had pending rows; 18b, on a new
+machine with a fresh build folder and the rows removed, failed
+``frozen`` alone, since release 1.2's routed DEF was not yet built (the
+make target now builds it first), and 18c is the recorded run, which had passed every item up to the SDC
+audit (slack, frozen, power, ir, drc, gatesim, mutants among them) when
+this table was written; its verdict is not recorded here.
 
 Records: r01_trial_synthesis.rst, r02_first_placement.rst,
 r03_placement_48_entries.rst, r04_mutants_and_coverage.rst,
@@ -130,4 +142,4 @@ r14_eco_7200.rst (with ``spare_cells_7200_eco.csv``,
 ``trials/hold_cells_7200.csv``), r16_release_3_0.rst (with
 ``spare_cells_e80.csv``, ``throughput_e80.csv``, ``round_trips_e80.csv``
 and ``round_trips_e80.rst``), r17_port_faults_and_grid.rst (with
-``trials/grid_trials.txt``).
+``trials/grid_trials.txt``), r18_release_2_0_goals.rst.

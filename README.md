@@ -28,28 +28,37 @@ release 1.0's layout; 195.7 x 123.9 µm, `make release-picture`): the
 write-data and read-return macros in MY and R0 pairs along the south
 edge, the ring band along the north edge, fabric pins on the west edge.
 The grade (`doc/layout_7200.png`), release 2.0 (`doc/layout_7200_b0.png`)
-and release 3.0 (`doc/layout_e80.png`) are drawn from their run 17
-layouts in the same way.
+and release 3.0 (`doc/layout_e80.png`) are drawn in the same way from
+their run 17 layouts, release 2.0 from its run 18 layout.
 
 ## Status
 
 Every level carries the RTL of run 17 and is laid out again in run 17
-(`runs/r17_port_faults_and_grid.rst`). Five levels sign off. Release
-2.0's run is open on its goals of run 15, fewer cells and less cell area
-than release 1.2 had then, which the mended RTL and more hold cells pass
-(below). The runs were made at four cores, two side by side, with
-`--record` (release 2.0's second run without). Release 1.0's layout,
-rebuilt in a clean clone, came out byte for byte equal to the one signed
-off.
+(`runs/r17_port_faults_and_grid.rst`); release 2.0 is laid out again in
+run 18 (`runs/r18_release_2_0_goals.rst`). Five levels sign off; release
+2.0's last run (18c) is not yet signed off (below). The
+runs were made at four cores with `--record`, those of run 17 two side
+by side. Release 1.0's layout, rebuilt in a clean clone, came out byte
+for byte equal to the one signed off.
 
-| level | release | sign-off run 17 | time, peak memory | own checks |
+| level | release | sign-off (run 17; 2.0 run 18) | time, peak memory | own checks |
 |---|---|---|---|---|
 | `home_agent` | 1.0 | `SIGNOFF PASS home_agent: 28 passed` | 2,288 s, 16.7 GB | pass |
 | `home_agent_eco` | 1.1 | `SIGNOFF PASS home_agent_eco: 29 passed` | 2,283 s, 20.2 GB | pass |
 | `home_agent_7200` | 1.2 | `SIGNOFF PASS home_agent_7200: 29 passed` | 2,269 s, 17.6 GB | pass |
 | `home_agent_7200_eco` | 1.3 | `SIGNOFF PASS home_agent_7200_eco: 30 passed` | 2,731 s, 18.5 GB | pass |
-| `home_agent_7200_b0` | 2.0 | `SIGNOFF FAIL` on goals; with them listed, `SIGNOFF OPEN home_agent_7200_b0: 30 passed; open: goals` | 2,881 s, 20.1 GB; 2,860 s, 18.4 GB | pass, the hold-cell bound open as listed |
+| `home_agent_7200_b0` | 2.0 | run 18a: `SIGNOFF FAIL home_agent_7200_b0: 29 passed; failed: goals`, the goals passing under rows still pending; the rows removed, the recorded run 18c had passed every item up to the SDC audit when this record was written and its verdict is not yet recorded | not recorded | pass, the hold-cell bound open as listed |
 | `home_agent_e80` | 3.0 | `SIGNOFF PASS home_agent_e80: 29 passed` | 4,080 s, 26.4 GB | pass |
+
+Release 2.0 failed its goals of run 15 in run 17: more placed cells
+and cell area than release 1.2 had then (73,187 against 73,072 and
+10,738 against 10,701 µm²). In run 18 its register-file pins tied to a
+constant share a tie in runs of at most 24 pins instead of one tie a
+pin (`flow/macro_ties.tcl`), setup repair after the clock tree changes
+failing paths alone, and the ECO times hold in sign-off's func and shift
+modes over the routed parasitics and mends the ends that miss 5 ps
+there (`flow/settings_b0.tcl`): 72,709 cells and 10,668 µm². These
+settings are off on the other levels, whose layouts stay as they were.
 
 Run 17 mended two faults that the ports showed, in `rtl/`, so that every
 level's patched copy takes the mend:
@@ -115,18 +124,20 @@ Open items, in `signoff/pending`:
   entries: reads alone 0.27, reads with WbOtoI 0.4641 (0.4376 at 900
   MHz).
 - Release 2.0's hold cells against the bound that the hold-cell trial
-  set: 3,813 cells and 275.7 µm² against 2,789 and 196.5 µm².
-- Release 2.0's goals of fewer placed cells and less cell area than
-  release 1.2 had in run 15: 73,187 against 73,072 and 10,738 against
-  10,701 µm². Release 1.2 of run 17 places 72,893 cells in 10,728 µm², so
-  release 2.0 is also just above the grade that it revises. Release 2.0
-  is not signed off.
+  set: 3,586 cells and 259.9 µm² (run 18) against 2,789 and 196.5 µm².
 
-Not done in run 17, and weaknesses still listed:
+Not done in runs 17 and 18, and weaknesses still listed:
+
+- Release 2.0 keeps +3.0 ps of hold at sign-off (+12.2 ps in run 17):
+  its ECO holds 5 ps in the flow's own mode reads, which lie about 2.7
+  ps above sign-off's on the port paths. Trials of a larger margin were
+  not run. On the other levels the ECO still reads the SDC before the
+  routed parasitics, and they keep one tie a pin and the whole-block
+  repair after the tree.
 
 - The hand-off views (`make views`), the `--release` runs, the clean
   checkout's `make signoff`, further DRC draws and the closure reports
-  were not run on the layouts of run 17. `doc/integration.rst` gives the
+  were not run on the layouts of runs 17 and 18. `doc/integration.rst` gives the
   views' clock and port figures of the earlier layouts where it says so.
 - The tracker's pipeline model (`make model`) retires only chain heads,
   so the retirement of a merged writeback inside its chain is shown by
@@ -153,21 +164,21 @@ Not done in run 17, and weaknesses still listed:
 
 ## Targets and results
 
-Run 17's sign-off runs and own checks, one column a level (release 1.1
-is release 1.0's layout with its ECO; its column gives the ECO's run
-where they differ). Slacks are sign-off's worst over modes and corners.
+Run 17's sign-off runs and own checks, one column a level, release 2.0's
+from run 18 (release 1.1 is release 1.0's layout with its ECO; its
+column gives the ECO's run where they differ). Slacks are sign-off's worst over modes and corners.
 
 | target | limit | 1.0 / 1.1 | 1.2 | 1.3 | 2.0 | 3.0 |
 |---|---|---|---|---|---|---|
 | uclk period | 1.25 ns, grade 1.111 ns | 1.25 ns | 1.111 ns | 1.111 ns | 1.111 ns | 1.25 ns |
-| setup slack, SS | ≥ 0 | +64.5 / +64.4 ps | +38.5 ps | +48.0 ps | +32.3 ps | +40.2 ps |
-| hold slack, FF | ≥ 0 | +14.0 ps | +12.1 ps | +13.6 ps | +12.2 ps | +7.2 ps |
-| power on the workload | (2.0: at most 60 mW) | 68.90 mW | 74.69 mW | 75.21 mW | 47.40 mW | 58.70 mW |
-| static drop, nominal bumps (VDD, VSS) | at most 3% | 2.50%, 2.27% | 2.56%, 2.44% | 2.55%, 2.44% | 1.42%, 1.45% | 1.38%, 1.39% |
-| static drop, worst bump offset (VDD, VSS) | at most 3% | 2.75%, 2.72% (1.1) | 2.86%, 2.92% | 2.85%, 2.91% | 1.38%, 1.61% | 1.53%, 1.58% |
+| setup slack, SS | ≥ 0 | +64.5 / +64.4 ps | +38.5 ps | +48.0 ps | +44.0 ps | +40.2 ps |
+| hold slack, FF | ≥ 0 | +14.0 ps | +12.1 ps | +13.6 ps | +3.0 ps | +7.2 ps |
+| power on the workload | (2.0: at most 60 mW) | 68.90 mW | 74.69 mW | 75.21 mW | 47.04 mW | 58.70 mW |
+| static drop, nominal bumps (VDD, VSS) | at most 3% | 2.50%, 2.27% | 2.56%, 2.44% | 2.55%, 2.44% | pass (run 18a; run 17: 1.42%, 1.45%) | 1.38%, 1.39% |
+| static drop, worst bump offset (VDD, VSS) | at most 3% | 2.75%, 2.72% (1.1) | 2.86%, 2.92% | 2.85%, 2.91% | pass (run 18a; run 17: 1.38%, 1.61%) | 1.53%, 1.58% |
 | grid share of M6, M7 | at most 20%, 30% | 17.4%, 29.9% | 19.8%, 29.9% | 19.8%, 29.9% | 19.8%, 29.9% | 17.2%, 29.7% |
 | layers | M1 to M7 | pass | pass | pass | pass | pass |
-| SLVT share | at most 25% | 1.5% | 1.6% | 1.8% | 1.4% | 2.9% |
+| SLVT share | at most 25% | 1.5% | 1.6% | 1.8% | 2.5% | 2.9% |
 | die area | 1.0's slot; 3.0 at most 35,810 µm² | 24,252.6 µm² | same slot | same slot | same slot | 35,515.3 µm² |
 | synthesized cells | about 50,000 at 48 entries | 58,465 | 58,863 | 58,905 | 59,395 | 88,982 |
 | workload, lines per cycle | at least 0.5 | 0.5 | 0.5 | 0.5 | 0.5 | 0.5 |
