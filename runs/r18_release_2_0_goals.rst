@@ -99,12 +99,14 @@ Sign-off
   repeated (18b). It failed ``frozen`` alone, since release 1.2's routed
   DEF, which that check reads, was still being built in the fresh build
   folder; ``make b0-signoff`` now builds it first.
-- Run 18c, the recorded run with both fixed, had passed electrical,
-  frozen, slack, lvs, rtl, routing, power, gatesim, drc, ir and mutants
-  (the same three survivors) when this record was written, and was in
-  its SDC audit. Its verdict is not recorded here.
+- Run 18c, the recorded run with both fixed (commit ``b6083e7``):
+  ``SIGNOFF PASS home_agent_7200_b0: 30 passed; not applicable: antenna,
+  rebuilt, levels, record``, its SDC audit ending at 2,044 s; the
+  figures it wrote to ``runs/signoff.csv`` equal 18a's. Its peak memory
+  was not logged. The own checks that ``make b0-signoff`` runs after it
+  are those of 18b on the same layout, listed below.
 
-Own checks of the first run, each passing but the hold bound: the
+Own checks of runs 18a and 18b, each passing but the hold bound: the
 equivalence of the routed netlist with release 2.0's sources, the
 lockstep run against release 1.3 (12 of 12 runs, 147,040 uclk and
 163,507 rclk cycles, 10,558,598 comparisons, all equal), the scan shift

@@ -70,7 +70,7 @@ run  what                          commit    stage         WNS        TNS     ho
 17g  3.0, mended RTL, new grid     67413dc   SIGNOFF PASS  +40.2 ps   0       +7.2 ps    1, 1 each   0    15,865 µm²
 18a  2.0, ties, repair, ECO modes  dc644da   SIGNOFF FAIL  +44.0 ps   0       +3.0 ps    1, 1 each   0    10,668 µm²
 18b  2.0, new machine, rows gone  0ec9640   SIGNOFF FAIL  n/a        n/a     n/a        1, 1 each   0    10,668 µm²
-18c  2.0, recorded                b6083e7   not ended     n/a        n/a     n/a        1, 1 each   0    10,668 µm²
+18c  2.0, recorded                b6083e7   SIGNOFF PASS  +44.0 ps   0       +3.0 ps         1, 1 each   0    10,668 µm²
 ===  ============================  ========  ============  =========  ======  =========  ==========  ===  ==============
 
 \* synthesis's own estimate before placement and repair, not a placed
@@ -123,9 +123,8 @@ ECO's hold in sign-off's modes. 18a passed every item, the goals too,
 and failed only because the goals still had pending rows; 18b, on a new
 machine with a fresh build folder and the rows removed, failed
 ``frozen`` alone, since release 1.2's routed DEF was not yet built (the
-make target now builds it first), and 18c is the recorded run, which had passed every item up to the SDC
-audit (slack, frozen, power, ir, drc, gatesim, mutants among them) when
-this table was written; its verdict is not recorded here.
+make target now builds it first), and 18c is the recorded run, which signs off release 2.0 (its figures
+in ``signoff.csv`` equal 18a's).
 
 Records: r01_trial_synthesis.rst, r02_first_placement.rst,
 r03_placement_48_entries.rst, r04_mutants_and_coverage.rst,

@@ -35,8 +35,7 @@ their run 17 layouts, release 2.0 from its run 18 layout.
 
 Every level carries the RTL of run 17 and is laid out again in run 17
 (`runs/r17_port_faults_and_grid.rst`); release 2.0 is laid out again in
-run 18 (`runs/r18_release_2_0_goals.rst`). Five levels sign off; release
-2.0's last run (18c) is not yet signed off (below). The
+run 18 (`runs/r18_release_2_0_goals.rst`). Every level signs off. The
 runs were made at four cores with `--record`, those of run 17 two side
 by side. Release 1.0's layout, rebuilt in a clean clone, came out byte
 for byte equal to the one signed off.
@@ -47,7 +46,7 @@ for byte equal to the one signed off.
 | `home_agent_eco` | 1.1 | `SIGNOFF PASS home_agent_eco: 29 passed` | 2,283 s, 20.2 GB | pass |
 | `home_agent_7200` | 1.2 | `SIGNOFF PASS home_agent_7200: 29 passed` | 2,269 s, 17.6 GB | pass |
 | `home_agent_7200_eco` | 1.3 | `SIGNOFF PASS home_agent_7200_eco: 30 passed` | 2,731 s, 18.5 GB | pass |
-| `home_agent_7200_b0` | 2.0 | run 18a: `SIGNOFF FAIL home_agent_7200_b0: 29 passed; failed: goals`, the goals passing under rows still pending; the rows removed, the recorded run 18c had passed every item up to the SDC audit when this record was written and its verdict is not yet recorded | not recorded | pass, the hold-cell bound open as listed |
+| `home_agent_7200_b0` | 2.0 | `SIGNOFF PASS home_agent_7200_b0: 30 passed` (run 18c, recorded) | about 2,050 s; peak not logged | pass in run 18b, the hold-cell bound open as listed |
 | `home_agent_e80` | 3.0 | `SIGNOFF PASS home_agent_e80: 29 passed` | 4,080 s, 26.4 GB | pass |
 
 Release 2.0 failed its goals of run 15 in run 17: more placed cells
@@ -174,8 +173,8 @@ column gives the ECO's run where they differ). Slacks are sign-off's worst over 
 | setup slack, SS | ≥ 0 | +64.5 / +64.4 ps | +38.5 ps | +48.0 ps | +44.0 ps | +40.2 ps |
 | hold slack, FF | ≥ 0 | +14.0 ps | +12.1 ps | +13.6 ps | +3.0 ps | +7.2 ps |
 | power on the workload | (2.0: at most 60 mW) | 68.90 mW | 74.69 mW | 75.21 mW | 47.04 mW | 58.70 mW |
-| static drop, nominal bumps (VDD, VSS) | at most 3% | 2.50%, 2.27% | 2.56%, 2.44% | 2.55%, 2.44% | pass (run 18a; run 17: 1.42%, 1.45%) | 1.38%, 1.39% |
-| static drop, worst bump offset (VDD, VSS) | at most 3% | 2.75%, 2.72% (1.1) | 2.86%, 2.92% | 2.85%, 2.91% | pass (run 18a; run 17: 1.38%, 1.61%) | 1.53%, 1.58% |
+| static drop, nominal bumps (VDD, VSS) | at most 3% | 2.50%, 2.27% | 2.56%, 2.44% | 2.55%, 2.44% | pass (run 18c; run 17: 1.42%, 1.45%) | 1.38%, 1.39% |
+| static drop, worst bump offset (VDD, VSS) | at most 3% | 2.75%, 2.72% (1.1) | 2.86%, 2.92% | 2.85%, 2.91% | pass (run 18c; run 17: 1.38%, 1.61%) | 1.53%, 1.58% |
 | grid share of M6, M7 | at most 20%, 30% | 17.4%, 29.9% | 19.8%, 29.9% | 19.8%, 29.9% | 19.8%, 29.9% | 17.2%, 29.7% |
 | layers | M1 to M7 | pass | pass | pass | pass | pass |
 | SLVT share | at most 25% | 1.5% | 1.6% | 1.8% | 2.5% | 2.9% |
