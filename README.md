@@ -231,7 +231,9 @@ line `ci: N passed, N failed of 23 steps in S s`. On a clean clone of
 commit `5d22fcc` with an empty HOME it gave `ci: 23 passed, 0 failed of
 23 steps in 790 s` on 15 cores, beside release 2.0's sign-off run, and
 on a clean clone of `5eaac7b` (run 17's records added) `ci: 23 passed, 0
-failed of 23 steps in 854 s`.
+failed of 23 steps in 854 s`; on a clean clone of `414e872` (run 18's
+record) `ci: 23 passed, 0 failed of 23 steps in 759 s`, beside release
+2.0's sign-off run.
 Release 3.0's early run, about 8 minutes, is the longest step.
 
 | target | what it does |
