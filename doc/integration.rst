@@ -7,12 +7,11 @@ stack, the chip's whole stack, with no shape on M8, M9 or their vias.
 These notes give what the chip needs to place, power, clock and time it.
 The ports and their behaviour are in :doc:`interface`. Release 1.1 is
 release 1.0's layout with the ECO of run 11, four cells that answer a
-read of an invalid directory code with Err. Run 17 laid every level out
-again with the mended RTL and the corrected grid: the outline, pins, pin
-order and bump rule below stay, and the grid and drop figures are run
-17's. The clock, port margin and view figures are those that ``make
-views`` wrote from the layouts of runs 09c to 16, named by their run;
-the views of run 17's layouts were not written.
+read of an invalid directory code with Err. The grid and drop figures
+are those of the delivered layouts, run 17's (release 2.0: run 18's).
+The clock, port margin and view figures are those that ``make views``
+wrote from the layouts of runs 09c to 16, named by their run; the views
+of the layouts of runs 17 and 18 were not written.
 
 Outline and pins
 ----------------
@@ -448,11 +447,11 @@ What differs:
   times hold 4 to 6 ps worse flat than with the block alone must add
   delay ahead of those inputs.
 - The views' port arcs agree with the block within 2 ps at every port
-  (largest optimism +0.01 ps). Views written before run 14 were 2.74 ps
-  optimistic at ``fab_wdat_valid`` (setup, FF), because the timing model
-  writer drops paths through a full adder's CON to SN arc from setup
-  arcs; ``flow/views.tcl`` now raises the setup tables by what those
-  paths take, so views of release 1.2 must be written again with it.
+  (largest optimism +0.01 ps). The timing model writer drops paths
+  through a full adder's CON to SN arc from setup arcs, and
+  ``flow/views.tcl`` raises the setup tables by what those paths take.
+  Views of release 1.2 written before run 14 lack this and are 2.74 ps
+  optimistic at ``fab_wdat_valid`` (setup, FF).
 - Power is 74.7 mW on the workload at 900 MHz (run 17, 55.95 mW of it in
   the eight register files, with the specification's 2 mW a macro added
   in the drop). The grid carries it at the same bumps with M5 straps of
@@ -532,11 +531,11 @@ offset and VDD 2.85%, VSS 2.91% at the worst offset allowed
 (``signoff/home_agent_7200_eco_bump_offset.toml``). The 62 spare groups
 of the grade are all unused (``runs/spare_cells_7200_eco.csv``).
 
-Until run 17, release 1.3 was a metal-only ECO of release 1.2's layout,
-35 spare cells in 8 groups (``eco/layout_7200.tcl``, run 14). The mended
-RTL of run 17 changed release 1.2's base layers, and the ECO's function
-finder no longer finds its nets on the new netlist; its scripts build at
-commit ``96af5d0``.
+The scripts of an earlier layout of release 1.3, a metal-only ECO of
+release 1.2's layout with 35 spare cells in 8 groups
+(``eco/layout_7200.tcl``, run 14), stay in the tree outside the build.
+Their function finder does not find its nets on the present netlist;
+they build at commit ``96af5d0``.
 
 Release 2.0
 -----------
@@ -555,16 +554,15 @@ What differs for the chip:
 
 - Power on the workload at 900 MHz is 47.04 mW (run 18's layout,
   sign-off run 18a), against 74.7 mW in release 1.2, for the chip's
-  power budget. It was 47.40 mW in run 17 and 47.21 mW against 75.11 mW
-  in run 15. The register files'
-  share falls from 55.95 to 28.72 mW (the specification's 2 mW a macro
-  included), and the clock network, registers and logic stay within
-  0.7 mW of release 1.2's. The register files' view is typical only, so
-  these are estimates, as before.
-- The grid and bumps are release 1.2's. Sign-off's drop at that power is
-  VDD 1.42%, VSS 1.45% at the nominal bump offset and VDD 1.38%, VSS 1.61% at the worst offset of the
-  rule (``signoff/home_agent_7200_b0_bump_offset.toml``, run 17).
-  On run 18's layout both drops pass sign-off's 3% (run 18a).
+  power budget. On run 15's layouts the register files' share falls
+  from 55.95 to 28.72 mW (the specification's 2 mW a macro included),
+  and the clock network, registers and logic stay within 0.7 mW of
+  release 1.2's. The register files' view is typical only, so these are
+  estimates.
+- The grid and bumps are release 1.2's. Sign-off's drop at that power on
+  run 18's layout is VDD 1.42%, VSS 1.45% at the nominal bump offset
+  and VDD 1.38%, VSS 1.61% at the worst offset of the rule
+  (``signoff/home_agent_7200_b0_bump_offset.toml``, run 18d).
 - The hold slack that the block keeps behind its pins at FF, without a
   driving cell and with 5 fF loads, in ps (``port_margins_MODE_FF.txt``
   of release 2.0's views of run 15; the views were not written again for
@@ -587,7 +585,7 @@ What differs for the chip:
   within 2 ps optimistic at every port (largest difference -2.56 ps,
   pessimistic, ``mc_wdat_ready`` in shift at SS).
 - Inside the block, run 18's layout keeps +3.0 ps of hold at FF in
-  sign-off (run 17: +12.2 ps).
+  sign-off.
 - The register files are clocked 12 to 18 ps later at SS and 1 to 8 ps
   later at FF than in release 1.2. This stays inside the block.
 - The spare groups are release 1.2's 62 groups on the same grid, each

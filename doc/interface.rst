@@ -279,8 +279,8 @@ snooped owner after RspIWb; the snoop data of the owner after RspFwdO or
 RspFwdI; the line read from memory. Snoop data from a socket other than
 the recorded owner is dropped and counted as a protocol error. So is a
 response that its snoop does not allow (RspS or RspFwdO to SnpInv), which
-is then handled as RspI. A response that breaks both rules counts two
-errors. RspIWb from a socket other than the recorded owner is handled as
+is then handled as RspI. A response that breaks both rules counts one
+error. RspIWb from a socket other than the recorded owner is handled as
 RspI and is not counted. A response with an unknown opcode, one that
 answers no open snoop, and a stray beat 1 are dropped and counted as
 protocol errors. A data response that answers no open snoop counts one
@@ -338,7 +338,7 @@ ports and buffers.
   CmpWb has been sent, wherever it stands. Entries retire one per cycle.
   A retired entry's place shows on the readies at most two uclk edges
   after its last transfer, one edge later for each entry that retires
-  before it.
+  before it, or two for one that stood next to it in its chain.
 - A waiting writeback of the snooped owner is taken by the merge even if
   other requests stand between it and the head.
 - Only a writeback that the owner announced with RspIWb is merged. A
@@ -397,13 +397,15 @@ ready             is 1 when
 fab_req_ready_rd  two of the N_ENTRIES - WB_RESERVE read places are free,
                   two entries are free (both counting requests already in
                   the pipeline), and the config response queue (four
-                  places) has two places free
+                  places, besides the response held on ``fab_rsp_``) has
+                  two places free
 fab_req_ready_wb  two entries are free, counting the pipeline
 fab_wdat_ready    a write-data slot is free, or beat 1 of the current line
                   is due
 mc_rdat_ready     a read-return slot is free, or beat 1 is due
 snp_rsp_ready     the response queue (two beats) is empty or holds one response
-                  without data, or beat 1 is due
+                  without data, or beat 1 is due. Snoop data waits in the
+                  queue while ``mc_rdat_`` beats arrive back to back.
 ================  ==============================================================
 
 - Reads take at most N_ENTRIES - WB_RESERVE entries. A table full of
@@ -631,7 +633,8 @@ Feed-through
 ``ring_in_data`` with ``ring_in_valid`` at a rising rclk edge appears on
 ``ring_out_data`` with ``ring_out_valid`` two rclk cycles later, every
 beat exactly once, with gaps kept. ``ring_out_data`` changes only when a
-beat leaves. Its value before the first beat is not defined.
+beat reaches it, including a beat that the ring reset drops there. Its
+value before the first beat is not defined.
 
 Scan
 ----

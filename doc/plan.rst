@@ -200,10 +200,9 @@ memory bus          ``mc_rdat`` 0.473 + ``mc_wdat`` 0.527       1.000
 ==================  ==========================================  =========
 
 The ``mc_wdat`` figure is the rewrites (0.338, from the read-return
-buffer) plus the writebacks (0.189). A read-return write from ``mc_rdat``
-and one from snoop data can fall in the same cycle. The loser waits in
-its input register, and the arbitration alternates so neither waits
-twice in a row.
+buffer) plus the writebacks (0.189). Memory beats take the write port
+first. A snoop data beat waits in the response queue while ``mc_rdat``
+beats arrive back to back.
 
 Clocks, resets and test
 -----------------------

@@ -106,6 +106,16 @@ Sign-off
   was not logged. The own checks that ``make b0-signoff`` runs after it
   are those of 18b on the same layout, listed below.
 
+- Run 18d, the drop alone (``signoff run ... --only ir``, four cores,
+  its own output folders) on run 18's layout, built again from commit
+  ``dae6ad7`` on a replaced machine (flow figures again setup 41.1 ps,
+  hold 6.4 ps in both modes, two nets rerouted; 59,395 synthesized
+  cells): nominal bumps VDD 1.4166%, VSS 1.4523% (512 s); the worst
+  bump offset of the rule VDD 1.3806%, VSS 1.6089% (588 s), with the
+  feed points that ``scripts/bump_offset.py`` wrote, equal to the
+  committed ones. Both ``ir: 2 of 2 items passed``, verdict ``SIGNOFF
+  PARTIAL``, as ``--only`` gives. Not recorded.
+
 Own checks of runs 18a and 18b, each passing but the hold bound: the
 equivalence of the routed netlist with release 2.0's sources, the
 lockstep run against release 1.3 (12 of 12 runs, 147,040 uclk and

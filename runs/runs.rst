@@ -69,8 +69,9 @@ run  what                          commit    stage         WNS        TNS     ho
 17f  2.0, goals listed             67413dc   SIGNOFF OPEN  +32.3 ps   0       +12.2 ps   2, 1 each   0    10,738 µm²
 17g  3.0, mended RTL, new grid     67413dc   SIGNOFF PASS  +40.2 ps   0       +7.2 ps    1, 1 each   0    15,865 µm²
 18a  2.0, ties, repair, ECO modes  dc644da   SIGNOFF FAIL  +44.0 ps   0       +3.0 ps    1, 1 each   0    10,668 µm²
-18b  2.0, new machine, rows gone  0ec9640   SIGNOFF FAIL  n/a        n/a     n/a        1, 1 each   0    10,668 µm²
-18c  2.0, recorded                b6083e7   SIGNOFF PASS  +44.0 ps   0       +3.0 ps         1, 1 each   0    10,668 µm²
+18b  2.0, new machine, rows gone   0ec9640   SIGNOFF FAIL  n/a        n/a     n/a        1, 1 each   0    10,668 µm²
+18c  2.0, recorded                 b6083e7   SIGNOFF PASS  +44.0 ps   0       +3.0 ps    1, 1 each   0    10,668 µm²
+18d  2.0, drop alone (ir)          dae6ad7   ir: PASS      n/a        n/a     n/a        1, 1 each   0    10,668 µm²
 ===  ============================  ========  ============  =========  ======  =========  ==========  ===  ==============
 
 \* synthesis's own estimate before placement and repair, not a placed
@@ -124,7 +125,10 @@ and failed only because the goals still had pending rows; 18b, on a new
 machine with a fresh build folder and the rows removed, failed
 ``frozen`` alone, since release 1.2's routed DEF was not yet built (the
 make target now builds it first), and 18c is the recorded run, which signs off release 2.0 (its figures
-in ``signoff.csv`` equal 18a's).
+in ``signoff.csv`` equal 18a's). 18d runs sign-off's drop alone on
+run 18's layout, built again at ``dae6ad7``, at the nominal bumps and at
+the worst bump offset, to give the drop figures that 18a to 18c passed
+without writing them down.
 
 Records: r01_trial_synthesis.rst, r02_first_placement.rst,
 r03_placement_48_entries.rst, r04_mutants_and_coverage.rst,

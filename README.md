@@ -33,12 +33,11 @@ their run 17 layouts, release 2.0 from its run 18 layout.
 
 ## Status
 
-Every level carries the RTL of run 17 and is laid out again in run 17
-(`runs/r17_port_faults_and_grid.rst`); release 2.0 is laid out again in
-run 18 (`runs/r18_release_2_0_goals.rst`). Every level signs off. The
-runs were made at four cores with `--record`, those of run 17 two side
-by side. Release 1.0's layout, rebuilt in a clean clone, came out byte
-for byte equal to the one signed off.
+Every level signs off. The layouts are those of run 17
+(`runs/r17_port_faults_and_grid.rst`), release 2.0's that of run 18
+(`runs/r18_release_2_0_goals.rst`), each signed off at four cores with
+`--record`. Release 1.0's layout, built in a clean clone, is byte for
+byte equal to the one signed off.
 
 | level | release | sign-off (run 17; 2.0 run 18) | time, peak memory | own checks |
 |---|---|---|---|---|
@@ -49,49 +48,46 @@ for byte equal to the one signed off.
 | `home_agent_7200_b0` | 2.0 | `SIGNOFF PASS home_agent_7200_b0: 30 passed` (run 18c, recorded) | about 2,050 s; peak not logged | pass in run 18b, the hold-cell bound open as listed |
 | `home_agent_e80` | 3.0 | `SIGNOFF PASS home_agent_e80: 29 passed` | 4,080 s, 26.4 GB | pass |
 
-Release 2.0 failed its goals of run 15 in run 17: more placed cells
-and cell area than release 1.2 had then (73,187 against 73,072 and
-10,738 against 10,701 µm²). In run 18 its register-file pins tied to a
-constant share a tie in runs of at most 24 pins instead of one tie a
-pin (`flow/macro_ties.tcl`), setup repair after the clock tree changes
-failing paths alone, and the ECO times hold in sign-off's func and shift
-modes over the routed parasitics and mends the ends that miss 5 ps
-there (`flow/settings_b0.tcl`): 72,709 cells and 10,668 µm². These
-settings are off on the other levels, whose layouts stay as they were.
+Release 2.0 meets its goals of fewer placed cells and less cell area
+than release 1.2 had in run 15: 72,709 against 73,072 cells and 10,668
+against 10,701 µm² (run 18). Its register-file pins tied to a constant
+share a tie in runs of at most 24 pins (`flow/macro_ties.tcl`), setup
+repair after the clock tree changes failing paths alone, and the ECO
+times hold in sign-off's func and shift modes over the routed parasitics
+and mends the ends under 5 ps there (`flow/settings_b0.tcl`). These
+settings are off on the other levels.
 
-Run 17 mended two faults that the ports showed, in `rtl/`, so that every
-level's patched copy takes the mend:
+Two rules at the ports hold on every level, from `rtl/`, which every
+level's patched copy takes:
 
-- `snp_rsp_ready` fell in the cycle after beat 0 of a snoop data response
-  when the response queue filled behind memory beats, against the rule
-  that beat 1 is taken in the next cycle. The ready is now 1 only while
-  the two-beat queue holds at most one beat 0 (`rtl/snoop_unit.sv`).
-- A merged writeback kept its entry after its CmpWb until it became its
-  chain's head, so a table full of reads whose owners wrote back could
-  deadlock. It now leaves its chain and frees its entry at its CmpWb,
-  wherever it stands (`rtl/tracker.sv`).
+- `snp_rsp_ready` is 1 only while the two-beat snoop response queue
+  holds at most one beat 0, so beat 1 of a data response is taken in the
+  cycle after beat 0 (`rtl/snoop_unit.sv`).
+- A merged writeback leaves its chain and frees its entry at its CmpWb,
+  wherever it stands, so a table full of reads whose owners write back
+  does not deadlock (`rtl/tracker.sv`).
 
-Both are tested by a bench of their own beside the locked one
-(`tb/rules/`, `make rules`), which every level's bench target and CI
-run: both tests fail on every level with the sources before the mend and
-pass after it. The grid's own track count (`scripts/grid_share.py`) took
-the least spacing beside the straps, where the stack's spacing table
-asks 0.072 µm, and so read 19.1% and 28.7% where M6 and M7 held 22.2%
-and 32.0%. It now reads the table from the LEF, and the straps are widths
-of each layer's width table within the limits: M7 0.544 µm on every
-level, M6 0.288 µm on the 800 MHz levels and 0.544 µm on a 7.29 µm pitch
-on the grade and release 2.0, with M5 at 0.312 µm (0.216 µm on release
-3.0) to take back the drop (`make grid-trials`). No pin moved.
+A bench of its own beside the locked one tests both (`tb/rules/`,
+`make rules`: `snoop_beat1_tb`, `merged_wb_tb`, `rdat_hold_tb`), and
+every level's bench target and CI run it. Both tests fail on every level
+with the sources of commit `96af5d0`, which lack these rules.
 
-Release 1.3's metal-only ECO could not be made on the grade's new
-netlist (its function finder no longer finds the nets that it reuses),
-so release 1.3 is now laid out by the grade's flow from its own sources
-in release 1.2's slot, with release 1.0's ports, pins, pin order and
-outline frozen. The ECO's scripts (`eco/layout_7200.tcl`,
-`scripts/eco_find.py`, `eco/base_7200.fingerprint`) stay in the tree,
-outside the build and CI, and build at commit `96af5d0`. Release 1.1
-stays an ECO of release 1.0's layout (`eco/layout.tcl`, four cells added
-in fill sites).
+The grid's track share (`scripts/grid_share.py`) reads each layer's
+spacing table from the stack's LEF and fails on a layer whose table it
+cannot read. The straps are widths of each layer's width table: M7
+0.544 µm on every level, M6 0.288 µm on the 800 MHz levels and 0.544 µm
+on a 7.29 µm pitch on the grade and release 2.0, with M5 at 0.312 µm
+(0.216 µm on release 3.0) for the drop (`make grid-trials`). Every
+level keeps M6 at 17.2% to 19.8% and M7 at 29.7% to 29.9%.
+
+Release 1.3 is laid out by the grade's flow from its own sources in
+release 1.2's slot, with release 1.0's ports, pins, pin order and
+outline frozen. The scripts of its earlier metal-only ECO
+(`eco/layout_7200.tcl`, `scripts/eco_find.py`,
+`eco/base_7200.fingerprint`) stay in the tree, outside the build and CI,
+and build at commit `96af5d0`; they do not find their nets on the
+present netlist. Release 1.1 is an ECO of release 1.0's layout
+(`eco/layout.tcl`, four cells added in fill sites).
 
 The releases:
 
@@ -125,30 +121,26 @@ Open items, in `signoff/pending`:
 - Release 2.0's hold cells against the bound that the hold-cell trial
   set: 3,586 cells and 259.9 µm² (run 18) against 2,789 and 196.5 µm².
 
-Not done in runs 17 and 18, and weaknesses still listed:
+Not done, and weaknesses:
 
-- Release 2.0 keeps +3.0 ps of hold at sign-off (+12.2 ps in run 17):
-  its ECO holds 5 ps in the flow's own mode reads, which lie about 2.7
-  ps above sign-off's on the port paths. Trials of a larger margin were
-  not run. On the other levels the ECO still reads the SDC before the
-  routed parasitics, and they keep one tie a pin and the whole-block
-  repair after the tree.
-
+- Release 2.0 keeps +3.0 ps of hold at sign-off: its ECO holds 5 ps in
+  the flow's own mode reads, which lie about 2.7 ps above sign-off's on
+  the port paths. Trials of a larger margin were not run. On the other
+  levels the ECO reads the SDC before the routed parasitics, and they
+  keep one tie a pin and the whole-block repair after the tree.
 - The hand-off views (`make views`), the `--release` runs, the clean
   checkout's `make signoff`, further DRC draws and the closure reports
-  were not run on the layouts of runs 17 and 18. `doc/integration.rst` gives the
-  views' clock and port figures of the earlier layouts where it says so.
+  were not run on the layouts of runs 17 and 18. `doc/integration.rst`
+  gives the views' clock and port figures of the earlier layouts where
+  it says so.
 - The tracker's pipeline model (`make model`) retires only chain heads,
   so the retirement of a merged writeback inside its chain is shown by
   `merged_wb_tb` alone, not proved for every interleaving.
-- The snoop response queue now takes a stream of data responses at one
-  in three cycles where the write port is free (one in two before), since
-  it no longer refuses a beat 1 to take the next beat 0; the workloads of
-  the bench send no snoops, so the bench's figures do not move.
-- The plan says that the read-return buffer's write port alternates
-  between memory and snoop data; the RTL gives it to memory first, and a
-  snoop beat can wait as long as memory beats arrive back to back. The
-  plan was not changed in run 17.
+- The snoop response queue takes a stream of data responses at one in
+  three cycles where the write port is free, since it does not refuse a
+  beat 1 to take the next beat 0. A snoop data beat waits while memory
+  beats arrive back to back, and the bench's workloads send no snoops,
+  so the bench's figures do not show either.
 - Sign-off's mutant draw (93.3% and 95.0% on every level, limits 85% and
   70%) leaves three survivors on each level, since it runs the locked
   bench alone. `make rules-mutants` catches five of the six with the
@@ -173,8 +165,8 @@ column gives the ECO's run where they differ). Slacks are sign-off's worst over 
 | setup slack, SS | ≥ 0 | +64.5 / +64.4 ps | +38.5 ps | +48.0 ps | +44.0 ps | +40.2 ps |
 | hold slack, FF | ≥ 0 | +14.0 ps | +12.1 ps | +13.6 ps | +3.0 ps | +7.2 ps |
 | power on the workload | (2.0: at most 60 mW) | 68.90 mW | 74.69 mW | 75.21 mW | 47.04 mW | 58.70 mW |
-| static drop, nominal bumps (VDD, VSS) | at most 3% | 2.50%, 2.27% | 2.56%, 2.44% | 2.55%, 2.44% | pass (run 18c; run 17: 1.42%, 1.45%) | 1.38%, 1.39% |
-| static drop, worst bump offset (VDD, VSS) | at most 3% | 2.75%, 2.72% (1.1) | 2.86%, 2.92% | 2.85%, 2.91% | pass (run 18c; run 17: 1.38%, 1.61%) | 1.53%, 1.58% |
+| static drop, nominal bumps (VDD, VSS) | at most 3% | 2.50%, 2.27% | 2.56%, 2.44% | 2.55%, 2.44% | 1.42%, 1.45% (run 18d) | 1.38%, 1.39% |
+| static drop, worst bump offset (VDD, VSS) | at most 3% | 2.75%, 2.72% (1.1) | 2.86%, 2.92% | 2.85%, 2.91% | 1.38%, 1.61% (run 18d) | 1.53%, 1.58% |
 | grid share of M6, M7 | at most 20%, 30% | 17.4%, 29.9% | 19.8%, 29.9% | 19.8%, 29.9% | 19.8%, 29.9% | 17.2%, 29.7% |
 | layers | M1 to M7 | pass | pass | pass | pass | pass |
 | SLVT share | at most 25% | 1.5% | 1.6% | 1.8% | 2.5% | 2.9% |
